@@ -223,6 +223,10 @@ it. Bench runs are named by their ``+test=`` argument.
        again. The queue is then picked every third cycle and releases 83% of
        the io_clk rate.
      - medium
-     - Open. The refill must be issued early enough, or the pick held one
-       cycle less, for the queue to return to one grant every second cycle.
-     - ``+test=single_queue`` (fails, listed as pending)
+     - Fixed. A read that lands in the empty head entry fetches the
+       successor in the next cycle, so the successor lands as the new head is
+       picked and the prefetch bypass takes over again. The pipeline model
+       already issued that read, since a grant's pending refresh waits for the
+       head entry.
+     - ``+test=single_queue`` (release 100%, 83% with the chained read
+       removed)

@@ -331,9 +331,12 @@ not age.
 The eligibility vector is registered from the next state of each queue, so that
 a queue granted in one cycle is seen with its new head two cycles later. The
 two-entry descriptor cache holds the head block and its successor, and a grant
-prefetches the descriptor after the successor. A queue that becomes empty issues
-no refresh read, and a refresh of a row that was written after the read was
-issued is discarded.
+prefetches the descriptor after the successor. A read that lands in an empty
+head entry fetches that block's successor in the next cycle, so that a queue
+whose successor was lost to a descriptor port conflict is back to one grant
+every second cycle after one slow pick. A queue that becomes empty issues no
+refresh read, and a refresh of a row that was written after the read was issued
+is discarded.
 
 Rollback
 ~~~~~~~~

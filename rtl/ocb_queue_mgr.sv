@@ -119,6 +119,8 @@ module ocb_queue_mgr #(
   logic [7:0]            refill_row;
   logic                  prefetch_valid;
   logic [7:0]            prefetch_row;
+  logic                  chain_valid;
+  logic                  fetch_hold;
 
   // per-queue conditions
   logic [NUM_QUEUES-1:0] empty;
@@ -223,6 +225,18 @@ module ocb_queue_mgr #(
           prefetch_valid = land[q] && read_next_is_data;
           prefetch_row = read_entry.next;
         end
+      end
+    end
+  end
+
+  // chained refill
+  // A read that lands in an empty head slot fetches its successor in the next cycle, so that
+  // the successor lands by the time the new head is picked and the prefetch bypass applies.
+  always_comb begin
+    chain_valid = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (land[q] && !head_valid[q] && !pick[q]) begin
+        chain_valid = pick_enable && read_next_is_data;
       end
     end
   end
@@ -369,7 +383,7 @@ module ocb_queue_mgr #(
       if (pick != '0) begin
         pointer <= pick;
       end
-      if (!prefetch_valid && !(fetch_valid && !fetch_issue) && refill_winner != '0) begin
+      if (!prefetch_valid && !fetch_hold && !chain_valid && refill_winner != '0) begin
         refill_pointer <= refill_winner;
       end
     end
@@ -400,6 +414,8 @@ module ocb_queue_mgr #(
 
   // descriptor read pipeline
   // a prefetch for a new grant replaces a refill that is still waiting for the port
+  assign fetch_hold = fetch_valid && !fetch_issue;
+
   always_ff @(posedge release_clk) begin
     if (core_rst) begin
       fetch_valid <= 1'b0;
@@ -410,7 +426,7 @@ module ocb_queue_mgr #(
       if (prefetch_valid) begin
         fetch_valid <= 1'b1;
       end
-      else if (fetch_valid && !fetch_issue) begin
+      else if (fetch_hold || chain_valid) begin
         fetch_valid <= 1'b1;
       end
       else begin
@@ -427,7 +443,11 @@ module ocb_queue_mgr #(
       fetch_queue <= winner_index;
       fetch_row <= prefetch_row;
     end
-    else if (!(fetch_valid && !fetch_issue)) begin
+    else if (chain_valid && !fetch_hold) begin
+      fetch_queue <= read_queue;
+      fetch_row <= read_entry.next;
+    end
+    else if (!fetch_hold) begin
       fetch_queue <= index_of(refill_winner);
       fetch_row <= refill_row;
     end
