@@ -85,7 +85,7 @@ Units
      - ``ib_`` handshake with a registered ready
      - io_clk
    * - ``ocb_replay_log``
-     - Log write, trim and replay on ``rp_``
+     - Intake register, log write, trim and replay on ``rp_``
      - core_clk, log
    * - ``ocb_checkpoint``
      - ``ck_`` messages, committed epoch, rollback sequence, responses
@@ -304,14 +304,19 @@ Epochs are 8-bit serial numbers. At most four uncommitted epochs are open at a
 time. The window is checked where the traffic enters its store: in ingress for
 ``ob_`` packets and at the core end of the inbound FIFO for ``ib_`` writes. A
 packet of a fifth epoch stays at the head of the receive buffer, and its credits
-are not returned. An inbound write of a fifth epoch stays at the head of the
-inbound FIFO.
+are not returned. An inbound write of a fifth epoch stays in the log's intake
+register at the core end of the inbound FIFO.
 
 For each open epoch, the queue manager records the first block of that epoch in
 each queue, and the free bitmap keeps a 256-bit mask of the blocks allocated in
-it. The replay log records the header index and the data row at which each open
-epoch begins. A trim on a commit is then a move of the log's head pointers. A
-commit retires the boundaries and masks of the epochs it closes.
+it. A fresh block leaves the bitmap and enters its mask one cycle after it is
+allocated, and the allocator skips it meanwhile. The mask write is dropped if a
+commit has closed the epoch in between. The block is still the empty tail of
+its queue in that cycle, so it cannot be released, and a rollback cuts back
+only after ingress has gone quiet. The replay log records the header index and
+the data row at which each open epoch begins. A trim on a commit is then a move
+of the log's head pointers. A commit retires the boundaries and masks of the
+epochs it closes.
 
 After a core reset the committed epoch is unknown. Ingress returns no credit,
 release and trimming stay idle, and the head inbound write waits, until the
@@ -351,8 +356,8 @@ sequence is:
 #. Ingress stops taking packets from the receive buffer. Packets of the
    dropped range, whether buffered, partly received or arriving later, are
    discarded, their credits are returned and their fresh blocks are freed.
-#. Release finishes the block it is sending and grants no more, and the queue
-   manager waits for the release pipeline to empty.
+#. Release sends the blocks already granted and grants no more, and the queue
+   manager waits for the release pipeline and the spare grant entry to empty.
 #. Each queue's tail is set back to the first block of its oldest dropped
    epoch, which becomes its empty tail. The masks of the dropped epochs return
    the remaining dropped blocks to the free bitmap in one cycle.
@@ -446,31 +451,51 @@ synchronized into its own domain by three flip-flops (``core_rst``,
 ``core_rst_io``). Functional flip-flops have synchronous resets, because no
 ASAP7 scan flip-flop has an asynchronous one.
 
+``core_rst`` itself drives only a few loads. Each unit behind a regional gate
+registers it once on its own clock and resets from that local copy, and the
+core ends of the two FIFOs have a copy each on the clock of their region. A
+copy stands among the flip-flops that it resets, so that placement buffers its
+fanout locally, and it follows ``core_rst`` one edge later. The checkpoint
+unit, the port registers ``ob_credit`` and ``rp_valid`` and the ``ob_``
+capture register keep ``core_rst``, so that the ports follow the reset pin as
+the Interface document states.
+
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Clears
    * - ``core_rst``
-     - All core_clk flip-flops
-   * - ``core_rst | io_rst_core``
+     - Checkpoint unit, gate enables, ``ob_`` capture, ``ob_credit``,
+       ``rp_valid`` and the local copies
+   * - Local copy of ``core_rst``
+     - The other core_clk flip-flops of its unit
+   * - The FIFO end's copy of ``core_rst``, or ``io_rst_core``
      - Core ends of both FIFOs, block framing of the release unit and log
-       intake, which rewinds to the last complete write. It also forces the
-       regional gates open.
+       intake, which rewinds to the last complete write
+   * - ``core_rst | gate_rst | io_rst_core``
+     - Forces the regional gates open (``gate_rst`` is an ungated copy of
+       ``core_rst``)
    * - ``io_rst``
      - All io_clk flip-flops, the device port among them
    * - ``io_rst | core_rst_io``
      - io ends of both FIFOs and the inbound port
 
 Forcing the gates open lets the synchronous reset reach all core flip-flops,
-including the FIFO ends in a region whose gate was closed. The device port is
-cleared by ``io_rst`` alone. It offers a block on ``dv_`` only once all of the
-block's beats are in its registers. A core reset therefore lets it finish the block it
-has started. After an io reset the release unit drops the rest of a block that
-it was writing into the FIFO, and the first ``dv_`` beat is the first beat of a
-block. The log discards the write it was receiving and rewinds to the end of the
-last complete write. The outcome at the ports is given in the Interface
-document, section Reset of one domain.
+including the FIFO ends in a region whose gate was closed. A copy on a gated
+clock sees the release of ``core_rst`` only through its gate, so the gates stay
+open until one edge after the copies have released. ``io_rst_core`` reaches the
+core ends of the FIFOs without a copy, because a read pointer cleared by the io
+reset can cross in the same cycle as ``io_rst_core`` and must find the core end
+already masked.
+
+The device port is cleared by ``io_rst`` alone. It offers a block on ``dv_``
+only once all of the block's beats are in its registers. A core reset therefore
+lets it finish the block it has started. After an io reset the release unit
+drops the rest of a block that it was writing into the FIFO, and the first
+``dv_`` beat is the first beat of a block. The log discards the write it was
+receiving and rewinds to the end of the last complete write. The outcome at the
+ports is given in the Interface document, section Reset of one domain.
 
 Reset length
 ~~~~~~~~~~~~
@@ -491,10 +516,14 @@ stages and one cycle to the first sampling edge.
      - 4 core
      - 4.0 ns
      - 4.0 ns
-   * - Gates forced open, core flip-flops and core FIFO ends cleared
+   * - Gate enables forced open, gates pass the next edge
      - 1 core
      - 1.0 ns
      - 5.0 ns
+   * - Local copies set, then core flip-flops and core FIFO ends cleared
+     - 2 core
+     - 2.0 ns
+     - 7.0 ns
    * - ``core_rst`` to ``core_rst_io``, from 4.0 ns
      - 4 io
      - 5.0 ns
@@ -503,6 +532,10 @@ stages and one cycle to the first sampling edge.
      - 1 io
      - 1.25 ns
      - 10.25 ns
+   * - io-side synchronizers carry the cleared core pointers, from 7.0 ns
+     - 4 io
+     - 5.0 ns
+     - 12.0 ns
    * - Core-side synchronizers carry the cleared io pointers
      - 4 core
      - 4.0 ns
@@ -527,19 +560,19 @@ stages and one cycle to the first sampling edge.
      - 4 core
      - 4.0 ns
      - 9.0 ns
-   * - Gates forced open, core FIFO ends, release framing and log intake
-       cleared
-     - 1 core
-     - 1.0 ns
-     - 10.0 ns
+   * - Gate enables forced open, then core FIFO ends, release framing and log
+       intake cleared
+     - 2 core
+     - 2.0 ns
+     - 11.0 ns
    * - io-side synchronizers carry the cleared core pointers
      - 4 io
      - 5.0 ns
-     - 15.0 ns
+     - 16.0 ns
 
-The longer case needs 15.0 ns. The minimum length of each reset is 20 ns, with
+The longer case needs 16.0 ns. The minimum length of each reset is 20 ns, with
 core_clk and io_clk running, which is 20 core_clk and 16 io_clk cycles and
-leaves 5 ns of margin. Both resets together take no longer than the longer of
+leaves 4 ns of margin. Both resets together take no longer than the longer of
 the two. The link partners on core_clk share ``core_rst_n`` and clear their own
 state with it, the ``ob_`` sender's credit count among it. After the committed
 epoch is loaded the block returns its eight credits, one a cycle.
@@ -573,12 +606,12 @@ placed within about 20 µm of the root.
      - Log busy, inbound FIFO not empty, change of committed epoch, rollback
        request
 
-The gates are also forced open while ``core_rst | io_rst_core`` is asserted,
-and in shift mode through their test-enable pins. The ingress enable takes the
-valid bit of the ungated ``ob_`` capture register without a further register,
-so the gate passes the edge after a beat is captured. The release and log
-branches cross the fabric band on M7 in the centre column, where no macro
-stands and repeaters can be placed.
+The gates are also forced open while ``core_rst``, its ungated copy
+``gate_rst`` or ``io_rst_core`` is asserted, and in shift mode through their
+test-enable pins. The ingress enable takes the valid bit of the ungated ``ob_``
+capture register without a further register, so the gate passes the edge after
+a beat is captured. The release and log branches cross the fabric band on M7 in
+the centre column, where no macro stands and repeaters can be placed.
 
 The ungated branch clocks the registers listed below. It carries a delay equal
 to the ICG cell's, so that gated and ungated sinks arrive together.
@@ -1012,6 +1045,17 @@ Critical paths
    * - Queue pick
      - Eligibility and arbiter registers to grant, head block and queue state
      - 1000 − 30 − 90 − 25 = 855 ps
+   * - Grant take
+     - Outbound FIFO pointers through the release unit's read decision to the
+       grant register
+     - 855 ps
+   * - Ingress decision
+     - Header copies of the two oldest beats to allocation, tails, credits,
+       slot opening and hold staging
+     - 855 ps
+   * - Log intake
+     - Intake register to the log pointers, dropped set and write staging
+     - 855 ps
    * - Hold and log write
      - Staging registers in the channels to the macro data, address and
        enable pins
@@ -1027,12 +1071,32 @@ The queue pick closes in one cycle with the grant and the selected block
 registered. It holds the round-robin arbiter over 8 queues (about 120 ps), the
 fan-out of the grant to about 3,000 queue-state flip-flops (about 150 ps), the
 8-way mux of the head block (about 80 ps) and the next state of the granted
-queue (about 150 ps), leaving about 300 ps. The 256-bit write paths into the
-six payload macros start from staging registers placed in the channels. The
-data crosses the strips in the cycle before. The write data and the bank select
-of ingress into the staging registers fan out over 256 bits and are the
-binding part. Read data is captured beside the macro pins, and each fakeram
-input needs about 50 ps of hold, which buffers in the channels provide.
+queue (about 150 ps), leaving about 300 ps. The grant register that the
+release unit reads has a spare entry behind it. A pick needs only that the
+spare entry is free, so it does not wait for the release unit's take, which
+comes late from the FIFO's ready and the bank conflicts. A pick made while the
+offered grant is not taken waits in the spare entry, and the grant register is
+loaded from it first.
+
+The ingress decision on the head packet reads registered copies of the header
+fields (kind, queue, epoch, register number and last) of the two oldest beats
+in the receive buffer. They are loaded with the buffer at each edge, so the
+buffer's eight-way read multiplexer is off the decision, and only the payload
+and address pass through it. The epoch of the fresh block's mask is chosen by
+comparing the open slots in pairs at once, and the mask is written one cycle
+after the allocation. The replay log decides on a beat held in its intake
+register, which is loaded from the head of the inbound FIFO, so the FIFO's read
+multiplexer is off the log's decision. The intake register adds one core cycle
+to the inbound path, which has no latency budget. The checkpoint unit prepares
+the next response and the error queue's next state from registers, so that
+``ck_rsp_ready`` only selects whether a send takes place.
+
+The 256-bit write paths into the six payload macros start from staging
+registers placed in the channels. The data crosses the strips in the cycle
+before. The write data and the bank select of ingress into the staging
+registers fan out over 256 bits and are the binding part. Read data is captured
+beside the macro pins, and each fakeram input needs about 50 ps of hold, which
+buffers in the channels provide.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

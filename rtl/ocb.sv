@@ -61,7 +61,12 @@ module ocb #(
   logic                    core_rst_io;
   logic                    core_rst_back;
   logic                    io_rst_back;
-  logic                    core_fifo_rst;
+  logic                    gate_rst;
+  logic                    outbound_core_rst;
+  logic                    inbound_core_rst;
+  logic                    outbound_fifo_rst;
+  logic                    inbound_fifo_rst;
+  logic                    reset_open;
   logic                    io_fifo_rst;
   logic                    inbound_port_rst;
 
@@ -215,14 +220,36 @@ module ocb #(
     .q  (io_rst_back)
   );
 
-  assign core_fifo_rst = core_rst || io_rst_core;
+  // core reset copies
+  // Each unit behind a gate and each core end of a FIFO resets from its own copy of core_rst,
+  // so that the copy can be buffered among its flops. A copy on a gated clock sees the
+  // release only through its gate, so gate_rst keeps the gates open one edge longer.
+  always_ff @(posedge core_clk) begin
+    gate_rst <= core_rst;
+  end
+
+  always_ff @(posedge release_clk) begin
+    outbound_core_rst <= core_rst;
+  end
+
+  always_ff @(posedge log_clk) begin
+    inbound_core_rst <= core_rst;
+  end
+
+  assign reset_open = core_rst || gate_rst || io_rst_core;
+
+  // FIFO resets
+  // io_rst_core reaches the core ends without a copy, because a pointer cleared by the io
+  // reset can cross in the same cycle and must find the core end already masked
+  assign outbound_fifo_rst = outbound_core_rst || io_rst_core;
+  assign inbound_fifo_rst = inbound_core_rst || io_rst_core;
   assign io_fifo_rst = io_rst || core_rst_io;
   assign inbound_port_rst = io_fifo_rst || io_rst_back;
 
   // regional clock gates
   ocb_clock_ctrl u_clock_ctrl (
     .core_clk        (core_clk),
-    .reset_open      (core_fifo_rst),
+    .reset_open      (reset_open),
     .capture_valid   (capture_valid),
     .ingress_feeding (ingress_feeding),
     .ingress_active  (ingress_active),
@@ -444,7 +471,7 @@ module ocb #(
   ocb_release u_release (
     .release_clk   (release_clk),
     .core_rst      (core_rst),
-    .fifo_rst      (core_fifo_rst),
+    .fifo_rst      (outbound_fifo_rst),
     .grant_valid   (grant_valid),
     .grant_queue   (grant_queue),
     .grant_row     (grant_row),
@@ -474,7 +501,7 @@ module ocb #(
   ) u_outbound_fifo (
     .wr_clk     (release_clk),
     .wr_sync_clk(core_clk),
-    .wr_rst     (core_fifo_rst),
+    .wr_rst     (outbound_fifo_rst),
     .wr_valid   (outbound_write_valid),
     .wr_data    (outbound_write_data),
     .wr_ready   (outbound_write_ready),
@@ -529,7 +556,7 @@ module ocb #(
     .wr_ready   (inbound_write_ready),
     .rd_clk     (log_clk),
     .rd_sync_clk(core_clk),
-    .rd_rst     (core_fifo_rst),
+    .rd_rst     (inbound_fifo_rst),
     .rd_valid   (inbound_read_valid),
     .rd_data    (inbound_read_data),
     .rd_ready   (inbound_read_ready)

@@ -39,6 +39,7 @@ module ocb_checkpoint (
 
   localparam int EPOCHS = 4;
   localparam int ERRORS = 4;
+  localparam int ERROR_SLOTS = 8;
 
   localparam logic [3:0] REQUEST_COMMIT = 4'd1;
   localparam logic [3:0] REQUEST_ROLLBACK = 4'd2;
@@ -86,6 +87,9 @@ module ocb_checkpoint (
   logic [7:0]      slot_epoch      [EPOCHS];
   logic [7:0]      slot_epoch_next [EPOCHS];
   logic [3:0]      slot_open_next;
+  logic [3:0]      opening;
+  logic [3:0]      slot_closes;
+  logic            open_closes;
 
   // rollback sequence
   rollback_state_t state;
@@ -93,16 +97,26 @@ module ocb_checkpoint (
   logic            done_pending;
 
   // responses
-  logic [7:0]      error_queue      [ERRORS];
-  logic [7:0]      error_queue_next [ERRORS];
+  logic [7:0]      error_queue [ERROR_SLOTS];
+  logic [2:0]      error_head;
+  logic [2:0]      error_tail;
+  logic [2:0]      ingress_slot;
   logic [2:0]      error_count;
-  logic [2:0]      error_count_next;
   logic            error_lost;
-  logic            error_lost_next;
+  logic            request_room_kept;
+  logic            ingress_room_kept;
+  logic            ingress_room_sent;
+  logic [2:0]      count_kept;
+  logic [2:0]      count_sent;
+  logic            lost_kept;
+  logic            lost_sent;
   logic            response_load;
   logic            load_done;
   logic            load_error;
-  logic            load_watermark;
+  logic            send_error;
+  logic            send_watermark;
+  logic            send_any;
+  logic [31:0]     response_word;
   logic [1:0]      watermark;
   logic [1:0]      watermark_sent;
 
@@ -180,12 +194,17 @@ module ocb_checkpoint (
   end
 
   // open epochs
-  // a slot opened by ingress in the cycle of a commit is closed at once if the commit covers it
+  // A slot opened by ingress in the cycle of a commit is closed at once if the commit covers
+  // it. open_valid comes late from the ingress decision, so both epochs are compared first.
+  assign open_closes = at_or_before(open_epoch, close_epoch);
+
   always_comb begin
     for (int k = 0; k < EPOCHS; k++) begin
-      slot_epoch_next[k] = (open_valid && open_slot == 2'(k)) ? open_epoch : slot_epoch[k];
-      slot_open_next[k] = (slot_open[k] || (open_valid && open_slot == 2'(k)))
-                       && !(close && at_or_before(slot_epoch_next[k], close_epoch))
+      opening[k] = open_valid && open_slot == 2'(k);
+      slot_closes[k] = at_or_before(slot_epoch[k], close_epoch);
+      slot_epoch_next[k] = opening[k] ? open_epoch : slot_epoch[k];
+      slot_open_next[k] = (slot_open[k] || opening[k])
+                       && !(close && (opening[k] ? open_closes : slot_closes[k]))
                        && !cut;
     end
   end
@@ -278,11 +297,31 @@ module ocb_checkpoint (
   assign cut = state == ROLLBACK_CUT;
 
   // response selection, rollback done first, then errors, then the watermark
+  // The next response and the error queue after a send are prepared from registers, so
+  // that ck_rsp_ready only chooses whether the send takes place.
   assign watermark = {log_above, buffer_above};
+  assign send_error = !done_pending && error_count != 3'd0;
+  assign send_watermark = !done_pending && error_count == 3'd0 && watermark != watermark_sent;
+  assign send_any = done_pending || send_error || send_watermark;
+
+  always_comb begin
+    if (done_pending) begin
+      response_word = {RESPONSE_DONE, 12'd0, rollback_restart, rollback_committed};
+    end
+    else if (send_error) begin
+      response_word = {RESPONSE_ERROR, error_lost, 19'd0, error_queue[error_head]};
+    end
+    else if (send_watermark) begin
+      response_word = {RESPONSE_WATERMARK, 26'd0, watermark};
+    end
+    else begin
+      response_word = ck_rsp_data;
+    end
+  end
+
   assign response_load = (!ck_rsp_valid || ck_rsp_ready) && !ready_hold;
   assign load_done = response_load && done_pending;
-  assign load_error = response_load && !done_pending && error_count != 3'd0;
-  assign load_watermark = response_load && !done_pending && error_count == 3'd0 && watermark != watermark_sent;
+  assign load_error = response_load && send_error;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -291,65 +330,60 @@ module ocb_checkpoint (
       watermark_sent <= '0;
     end
     else if (response_load) begin
-      ck_rsp_valid <= load_done || load_error || load_watermark;
-      if (load_done) begin
-        ck_rsp_data <= {RESPONSE_DONE, 12'd0, rollback_restart, rollback_committed};
-      end
-      else if (load_error) begin
-        ck_rsp_data <= {RESPONSE_ERROR, error_lost, 19'd0, error_queue[0]};
-      end
-      else if (load_watermark) begin
-        ck_rsp_data <= {RESPONSE_WATERMARK, 26'd0, watermark};
+      ck_rsp_valid <= send_any;
+      ck_rsp_data <= response_word;
+      if (send_watermark) begin
         watermark_sent <= watermark;
       end
     end
   end
 
-  // error queue, up to two new errors a cycle
-  always_comb begin
-    error_queue_next = error_queue;
-    error_count_next = error_count;
-    error_lost_next = error_lost && !load_error;
-    if (load_error) begin
-      for (int i = 0; i < ERRORS - 1; i++) begin
-        error_queue_next[i] = error_queue[i+1];
-      end
-      error_count_next = error_count - 3'd1;
-    end
-    if (request_error) begin
-      if (error_count_next == 3'(ERRORS)) begin
-        error_lost_next = 1'b1;
-      end
-      else begin
-        error_queue_next[error_count_next[1:0]] = request_error_code;
-        error_count_next = error_count_next + 3'd1;
-      end
-    end
-    if (ingress_error_valid) begin
-      if (error_count_next == 3'(ERRORS)) begin
-        error_lost_next = 1'b1;
-      end
-      else begin
-        error_queue_next[error_count_next[1:0]] = ingress_error_code;
-        error_count_next = error_count_next + 3'd1;
-      end
-    end
-  end
+  // error queue of four errors, a ring that takes up to two new errors a cycle
+  // The ring has eight slots, so that a new error is written behind the last entry even when
+  // the queue is full, and is then simply not counted. The count and the lost flag are
+  // prepared for both outcomes of the send, and ck_rsp_ready only selects one.
+  assign error_tail = error_head + error_count;
+  assign ingress_slot = error_tail + 3'(request_error);
+  assign request_room_kept = error_count != 3'(ERRORS);
+  assign ingress_room_kept = error_count + 3'(request_error) < 3'(ERRORS);
+  assign ingress_room_sent = error_count + 3'(request_error) <= 3'(ERRORS);
+
+  assign count_kept = error_count
+                    + 3'(request_error && request_room_kept)
+                    + 3'(ingress_error_valid && ingress_room_kept);
+  assign count_sent = error_count - 3'd1
+                    + 3'(request_error)
+                    + 3'(ingress_error_valid && ingress_room_sent);
+  assign lost_kept = error_lost
+                  || (request_error && !request_room_kept)
+                  || (ingress_error_valid && !ingress_room_kept);
+  assign lost_sent = ingress_error_valid && !ingress_room_sent;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      error_head <= '0;
       error_count <= '0;
       error_lost <= 1'b0;
     end
+    else if (load_error) begin
+      error_head <= error_head + 3'd1;
+      error_count <= count_sent;
+      error_lost <= lost_sent;
+    end
     else begin
-      error_count <= error_count_next;
-      error_lost <= error_lost_next;
+      error_count <= count_kept;
+      error_lost <= lost_kept;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < ERRORS; i++) begin
-      error_queue[i] <= error_queue_next[i];
+    for (int i = 0; i < ERROR_SLOTS; i++) begin
+      if (request_error && error_tail == 3'(i)) begin
+        error_queue[i] <= request_error_code;
+      end
+      else if (ingress_error_valid && ingress_slot == 3'(i)) begin
+        error_queue[i] <= ingress_error_code;
+      end
     end
   end
 

@@ -19,8 +19,15 @@ module ocb_config #(
   localparam logic [1:0] BUFFER_WATERMARK = 2'd1;
   localparam logic [1:0] LOG_WATERMARK = 2'd2;
 
+  logic local_rst;
+
+  // local reset copy
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    local_rst <= core_rst;
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (local_rst) begin
       queue_pause <= '0;
       buffer_watermark <= 9'd192;
       log_watermark <= 9'd192;

@@ -26,38 +26,44 @@ module ocb_free_map #(
   localparam logic [BLOCKS-1:0] EVEN_ROWS = {(BLOCKS / 2){2'b01}};
 
   // first set bit, found in two levels of sixteen to keep the search shallow
+  // the index within each group is encoded alongside the choice of group
   function automatic logic [7:0] first_set(input logic [BLOCKS-1:0] vector);
     logic [15:0] group_any;
-    logic [15:0] group_bits;
+    logic [3:0]  local_index [16];
     logic [3:0]  group;
     logic [3:0]  bit_index;
-    group = '0;
-    bit_index = '0;
-    group_bits = '0;
     for (int g = 0; g < 16; g++) begin
       group_any[g] = vector[g*16 +: 16] != '0;
+      local_index[g] = '0;
+      for (int i = 15; i >= 0; i--) begin
+        if (vector[g*16 + i]) begin
+          local_index[g] = 4'(i);
+        end
+      end
     end
+    group = '0;
     for (int g = 15; g >= 0; g--) begin
       if (group_any[g]) begin
         group = 4'(g);
       end
     end
+    bit_index = '0;
     for (int g = 0; g < 16; g++) begin
       if (group == 4'(g)) begin
-        group_bits = vector[g*16 +: 16];
-      end
-    end
-    for (int i = 15; i >= 0; i--) begin
-      if (group_bits[i]) begin
-        bit_index = 4'(i);
+        bit_index = local_index[g];
       end
     end
     return {group, bit_index};
   endfunction
 
+  logic              local_rst;
   logic [BLOCKS-1:0] free;
   logic [BLOCKS-1:0] mask [EPOCHS];
+  logic              mask_write_valid;
+  logic [1:0]        mask_write_slot;
   logic [BLOCKS-1:0] candidate_bit;
+  logic              alloc_pending;
+  logic [7:0]        alloc_row;
   logic [BLOCKS-1:0] alloc_bit;
   logic [BLOCKS-1:0] free_bit;
   logic [BLOCKS-1:0] dropped;
@@ -74,8 +80,13 @@ module ocb_free_map #(
   logic [1:0]        settle;
   logic              change;
 
+  // local reset copy
+  always_ff @(posedge ingress_clk) begin
+    local_rst <= core_rst;
+  end
+
   assign candidate_bit = candidate_valid ? BLOCKS'(1) << candidate : '0;
-  assign alloc_bit = alloc_valid ? candidate_bit : '0;
+  assign alloc_bit = alloc_pending ? BLOCKS'(1) << alloc_row : '0;
   assign free_bit = free_valid ? BLOCKS'(1) << free_row : '0;
 
   always_comb begin
@@ -88,27 +99,28 @@ module ocb_free_map #(
   end
 
   // next candidate
-  // the parity opposite to the current candidate comes first, so that one-beat packets
-  // of successive allocations fall in alternate banks
-  assign search = free & ~candidate_bit;
+  // The parity opposite to the current candidate comes first, so that one-beat packets
+  // of successive allocations fall in alternate banks. The candidate itself has the other
+  // parity, so only the second search has to skip it.
+  assign search = free & ~alloc_bit;
   assign preferred = search & (candidate[0] ? EVEN_ROWS : ~EVEN_ROWS);
-  assign other = search & (candidate[0] ? ~EVEN_ROWS : EVEN_ROWS);
+  assign other = search & ~candidate_bit & (candidate[0] ? ~EVEN_ROWS : EVEN_ROWS);
   assign chosen = preferred != '0 ? first_set(preferred) : first_set(other);
 
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       candidate_valid <= 1'b0;
       candidate <= '0;
     end
     else if (!candidate_valid || alloc_valid) begin
-      candidate_valid <= search != '0;
+      candidate_valid <= preferred != '0 || other != '0;
       candidate <= chosen;
     end
   end
 
   // bitmap and allocation masks
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       free <= {{(BLOCKS - NUM_QUEUES){1'b1}}, {NUM_QUEUES{1'b0}}};
     end
     else begin
@@ -116,16 +128,38 @@ module ocb_free_map #(
     end
   end
 
+  // The allocated block leaves the bitmap and enters its epoch's mask one cycle after the
+  // allocation, which keeps the packet decision of ingress off both. The search skips it
+  // meanwhile. A slot that a commit closed meanwhile stays empty, and the block cannot be
+  // released or cut back before the write.
+  always_ff @(posedge ingress_clk) begin
+    if (local_rst) begin
+      alloc_pending <= 1'b0;
+      mask_write_valid <= 1'b0;
+    end
+    else begin
+      alloc_pending <= alloc_valid;
+      mask_write_valid <= alloc_mask_valid;
+    end
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (alloc_valid) begin
+      alloc_row <= candidate;
+      mask_write_slot <= alloc_mask_slot;
+    end
+  end
+
   always_ff @(posedge ingress_clk) begin
     for (int k = 0; k < EPOCHS; k++) begin
-      if (core_rst || bulk_free || !slot_open[k]) begin
+      if (local_rst || bulk_free || !slot_open[k]) begin
         mask[k] <= '0;
       end
       else begin
         mask[k] <= mask[k] & ~free_bit;
-      end
-      if (!core_rst && alloc_mask_valid && alloc_mask_slot == 2'(k)) begin
-        mask[k][candidate] <= 1'b1;
+        if (mask_write_valid && mask_write_slot == 2'(k)) begin
+          mask[k][alloc_row] <= 1'b1;
+        end
       end
     end
   end
@@ -154,7 +188,7 @@ module ocb_free_map #(
   assign limit = 10'(buffer_watermark) + 10'(NUM_QUEUES);
 
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       used <= 9'(NUM_QUEUES);
       buffer_above <= 1'b0;
     end
@@ -165,10 +199,10 @@ module ocb_free_map #(
   end
 
   // the count settles three edges after the last change
-  assign change = alloc_valid || free_valid || bulk_free;
+  assign change = alloc_valid || alloc_pending || free_valid || bulk_free;
 
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       settle <= 2'd3;
     end
     else if (change) begin

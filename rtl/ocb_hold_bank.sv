@@ -13,6 +13,7 @@ module ocb_hold_bank (
   output logic [255:0] capture_data
 );
 
+  logic         local_rst;
   logic         staging_valid;
   logic [7:0]   staging_row;
   logic [255:0] staging_data;
@@ -21,9 +22,14 @@ module ocb_hold_bank (
   logic [127:0] read_low;
   logic [127:0] read_high;
 
+  // local reset copy
+  always_ff @(posedge hold_clk) begin
+    local_rst <= core_rst;
+  end
+
   // write staging
   always_ff @(posedge hold_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       staging_valid <= 1'b0;
     end
     else begin

@@ -80,11 +80,14 @@ module ocb_ingress #(
     logic [255:0] data;
   } beat_t;
 
-  function automatic logic at_or_before(input logic [7:0] epoch, input logic [7:0] reference);
-    logic [7:0] distance;
-    distance = epoch - reference;
-    return distance == 8'd0 || distance[7];
-  endfunction
+  // the fields of a beat that the packet decision reads
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [4:0]   device_queue;
+    logic [7:0]   epoch;
+    logic [3:0]   register_number;
+    logic         last;
+  } header_t;
 
   function automatic logic precedes(input logic [7:0] epoch, input logic [7:0] reference);
     logic [7:0] distance;
@@ -104,6 +107,8 @@ module ocb_ingress #(
     end
     return mask;
   endfunction
+
+  logic                  local_rst;
 
   // capture register, ungated
   beat_t                 captured;
@@ -125,9 +130,17 @@ module ocb_ingress #(
   logic [7:0]            restart_epoch;
 
   // head of the buffer
-  beat_t                 first;
-  logic                  second_last;
+  // The decision reads registered copies of the two oldest beats' headers, which are
+  // loaded with the buffer, so that the buffer's read multiplexer is off the decision path.
+  logic [40:0]           first_addr;
+  logic [255:0]          first_data;
   logic [255:0]          second_data;
+  header_t               head;
+  logic                  second_last;
+  header_t               ahead [4];
+  logic [2:0]            ahead_index [4];
+  header_t               head_next;
+  logic                  second_last_next;
   logic                  have_one;
   logic                  have_two;
   logic [7:0]            slot_epoch [EPOCHS];
@@ -157,10 +170,17 @@ module ocb_ingress #(
   logic [7:0]            store_row;
   logic                  mask_found;
   logic [1:0]            mask_slot;
-  logic [7:0]            mask_distance;
-  logic [7:0]            candidate_distance;
+  logic [7:0]            head_distance;
+  logic [EPOCHS-1:0]     mask_candidate;
+  logic [EPOCHS-1:0]     mask_wins;
+  logic [7:0]            candidate_distance [EPOCHS];
   logic                  credit_now;
   logic [EPOCHS-1:0]     queue_pending;
+
+  // local reset copy
+  always_ff @(posedge ingress_clk) begin
+    local_rst <= core_rst;
+  end
 
   // capture
   always_ff @(posedge core_clk) begin
@@ -179,11 +199,38 @@ module ocb_ingress #(
   end
 
   // buffer head
-  assign first = buffer[read_pointer];
-  assign second_last = buffer[read_pointer + 3'd1].last;
+  assign first_addr = buffer[read_pointer].addr;
+  assign first_data = buffer[read_pointer].data;
   assign second_data = buffer[read_pointer + 3'd1].data;
   assign have_one = count != 4'd0;
   assign have_two = count > 4'd1;
+
+  // headers at the read pointer after this edge, with the beat written at it
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ahead_index[k] = read_pointer + 3'(k);
+      if (capture_valid && write_pointer == ahead_index[k]) begin
+        ahead[k] = {captured.kind, captured.device_queue, captured.epoch, captured.addr[3:0], captured.last};
+      end
+      else begin
+        ahead[k] = {
+          buffer[ahead_index[k]].kind,
+          buffer[ahead_index[k]].device_queue,
+          buffer[ahead_index[k]].epoch,
+          buffer[ahead_index[k]].addr[3:0],
+          buffer[ahead_index[k]].last
+        };
+      end
+    end
+  end
+
+  assign head_next = ahead[pop];
+  assign second_last_next = ahead[pop + 2'd1].last;
+
+  always_ff @(posedge ingress_clk) begin
+    head <= head_next;
+    second_last <= second_last_next;
+  end
 
   always_comb begin
     for (int k = 0; k < EPOCHS; k++) begin
@@ -194,8 +241,11 @@ module ocb_ingress #(
   // epoch of the head packet
   // the dropped set is tested ahead of the committed epoch, because a commit can pass
   // the number of an abandoned epoch while its late packets are still on the link
-  assign in_set = dropped_set[first.epoch];
-  assign committed = at_or_before(first.epoch, committed_epoch);
+  assign in_set = dropped_set[head.epoch];
+  assign head_distance = head.epoch - committed_epoch;
+
+  // at or before the committed epoch
+  assign committed = head_distance == 8'd0 || head_distance[7];
 
   always_comb begin
     slot_match = 1'b0;
@@ -203,7 +253,7 @@ module ocb_ingress #(
     slot_free = 1'b0;
     free_slot = '0;
     for (int k = EPOCHS - 1; k >= 0; k--) begin
-      if (slot_open[k] && slot_epoch[k] == first.epoch) begin
+      if (slot_open[k] && slot_epoch[k] == head.epoch) begin
         slot_match = 1'b1;
         match_slot = 2'(k);
       end
@@ -218,9 +268,9 @@ module ocb_ingress #(
 
   // packet decision
   assign decide = have_one && !rollback_active;
-  assign packet_long = first.kind == KIND_WRITE && !first.last;
+  assign packet_long = head.kind == KIND_WRITE && !head.last;
   assign packet_ready = !packet_long || have_two;
-  assign queue_valid = first.device_queue < 5'(NUM_QUEUES);
+  assign queue_valid = head.device_queue < 5'(NUM_QUEUES);
 
   always_comb begin
     pop = 2'd0;
@@ -233,23 +283,23 @@ module ocb_ingress #(
     if (decide) begin
       if (discarding) begin
         pop = 2'd1;
-        discard_next = !first.last;
+        discard_next = !head.last;
       end
-      else if (first.kind == KIND_RESERVED) begin
+      else if (head.kind == KIND_RESERVED) begin
         pop = 2'd1;
-        discard_next = !first.last;
+        discard_next = !head.last;
         error_now = 1'b1;
         error_now_code = ERROR_KIND;
       end
-      else if (first.kind != KIND_WRITE && !first.last) begin
+      else if (head.kind != KIND_WRITE && !head.last) begin
         pop = 2'd1;
         discard_next = 1'b1;
         error_now = 1'b1;
         error_now_code = ERROR_LENGTH;
       end
-      else if (first.kind == KIND_CONFIG) begin
+      else if (head.kind == KIND_CONFIG) begin
         pop = 2'd1;
-        if (first.addr[3:0] < 4'd3) begin
+        if (head.register_number < 4'd3) begin
           config_valid = 1'b1;
         end
         else begin
@@ -282,30 +332,51 @@ module ocb_ingress #(
     end
   end
 
-  assign config_register = first.addr[1:0];
-  assign config_data = first.data[31:0];
+  assign config_register = head.register_number[1:0];
+  assign config_data = first_data[31:0];
 
   assign open_valid = store && !committed && !slot_match;
   assign open_slot = free_slot;
-  assign open_epoch = first.epoch;
+  assign open_epoch = head.epoch;
 
   // allocation mask
-  // the fresh block is recorded under the latest open epoch ahead of it in its queue, so a
-  // rollback frees it with that epoch, and a commit keeps it only once nothing ahead is open
+  // The fresh block is recorded under the latest open epoch ahead of it in its queue, so a
+  // rollback frees it with that epoch, and a commit keeps it only once nothing ahead is open.
+  // The slots are compared in pairs at once, and of equal distances the lowest slot wins.
   always_comb begin
-    mask_found = 1'b0;
-    mask_slot = '0;
-    mask_distance = '0;
     for (int k = 0; k < EPOCHS; k++) begin
-      candidate_distance = ((!committed && own_slot == 2'(k)) ? first.epoch : slot_epoch[k]) - committed_epoch;
-      if (((!committed && own_slot == 2'(k)) || (queue_pending[k] && slot_open[k]))
-          && (!mask_found || candidate_distance > mask_distance)) begin
-        mask_found = 1'b1;
-        mask_slot = 2'(k);
-        mask_distance = candidate_distance;
+      if (!committed && own_slot == 2'(k)) begin
+        mask_candidate[k] = 1'b1;
+        candidate_distance[k] = head_distance;
+      end
+      else begin
+        mask_candidate[k] = queue_pending[k] && slot_open[k];
+        candidate_distance[k] = slot_epoch[k] - committed_epoch;
+      end
+    end
+    for (int k = 0; k < EPOCHS; k++) begin
+      mask_wins[k] = mask_candidate[k];
+      for (int j = 0; j < EPOCHS; j++) begin
+        if (j < k && mask_candidate[j] && candidate_distance[k] <= candidate_distance[j]) begin
+          mask_wins[k] = 1'b0;
+        end
+        if (j > k && mask_candidate[j] && candidate_distance[k] < candidate_distance[j]) begin
+          mask_wins[k] = 1'b0;
+        end
       end
     end
   end
+
+  always_comb begin
+    mask_slot = '0;
+    for (int k = 0; k < EPOCHS; k++) begin
+      if (mask_wins[k]) begin
+        mask_slot = mask_slot | 2'(k);
+      end
+    end
+  end
+
+  assign mask_found = mask_candidate != '0;
 
   assign alloc_valid = store;
   assign alloc_mask_valid = store && mask_found;
@@ -316,7 +387,7 @@ module ocb_ingress #(
     store_row = '0;
     queue_pending = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (first.device_queue == 5'(q)) begin
+      if (head.device_queue == 5'(q)) begin
         store_row = tail[q];
         queue_pending = pending[q];
       end
@@ -326,12 +397,12 @@ module ocb_ingress #(
   // hold bank writes, staged in the banks
   assign hold_write = !store ? 2'b00 : (packet_long ? 2'b11 : (store_row[0] ? 2'b10 : 2'b01));
   assign hold_row = store_row;
-  assign hold_data0 = first.data;
-  assign hold_data1 = packet_long ? second_data : first.data;
+  assign hold_data0 = first_data;
+  assign hold_data1 = packet_long ? second_data : first_data;
 
   // receive buffer
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -358,12 +429,20 @@ module ocb_ingress #(
   assign credit_now = owed != 4'd0 && epoch_known;
 
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       owed <= 4'(DEPTH);
-      ob_credit <= 1'b0;
     end
     else begin
       owed <= owed + 4'(pop) - 4'(credit_now);
+    end
+  end
+
+  // the credit port follows core_rst itself, so that it is low within four edges of core_rst_n
+  always_ff @(posedge ingress_clk) begin
+    if (core_rst) begin
+      ob_credit <= 1'b0;
+    end
+    else begin
       ob_credit <= credit_now;
     end
   end
@@ -372,7 +451,7 @@ module ocb_ingress #(
   // during a rollback the tails are copied back from the queue manager after its cut
   always_ff @(posedge ingress_clk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (core_rst) begin
+      if (local_rst) begin
         tail[q] <= 8'(q);
         pending[q] <= '0;
       end
@@ -380,11 +459,11 @@ module ocb_ingress #(
         if (rollback_active) begin
           tail[q] <= queue_tails[q*8 +: 8];
         end
-        else if (store && first.device_queue == 5'(q)) begin
+        else if (store && head.device_queue == 5'(q)) begin
           tail[q] <= candidate;
         end
         pending[q] <= pending[q] & slot_open;
-        if (store && !committed && first.device_queue == 5'(q)) begin
+        if (store && !committed && head.device_queue == 5'(q)) begin
           pending[q][own_slot] <= 1'b1;
         end
       end
@@ -394,7 +473,7 @@ module ocb_ingress #(
   // dropped set
   // only a packet at or after the last restart epoch empties the set, since late packets
   // of committed epochs such as the rollback's own committed epoch can still come first
-  assign set_clears = packet_taken && !in_set && !precedes(first.epoch, restart_epoch);
+  assign set_clears = packet_taken && !in_set && !precedes(head.epoch, restart_epoch);
   assign range_first = rollback_committed + 8'd1;
   assign rollback_range = range_first <= rollback_restart
                         ? ~below(range_first) & below(rollback_restart)
@@ -403,7 +482,7 @@ module ocb_ingress #(
 
   // a rollback holds for many cycles and takes no packet, so its range is added in each of them
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       dropped_set <= 256'd0;
       restart_epoch <= 8'd0;
     end
@@ -418,7 +497,7 @@ module ocb_ingress #(
 
   // append to the queue manager, with the descriptor
   always_ff @(posedge ingress_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       append_valid <= 1'b0;
       error_valid <= 1'b0;
     end
@@ -430,9 +509,9 @@ module ocb_ingress #(
 
   always_ff @(posedge ingress_clk) begin
     if (store) begin
-      append_queue <= first.device_queue;
+      append_queue <= head.device_queue;
       append_row <= store_row;
-      append_descriptor <= {first.addr, candidate, first.device_queue, first.epoch, first.kind == KIND_DOORBELL, packet_long};
+      append_descriptor <= {first_addr, candidate, head.device_queue, head.epoch, head.kind == KIND_DOORBELL, packet_long};
       append_open <= !committed;
       append_slot <= own_slot;
     end

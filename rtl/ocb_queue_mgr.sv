@@ -64,6 +64,8 @@ module ocb_queue_mgr #(
     return index;
   endfunction
 
+  logic                  local_rst;
+
   // per-queue state
   logic [7:0]            head               [NUM_QUEUES];
   logic [7:0]            tail               [NUM_QUEUES];
@@ -84,6 +86,15 @@ module ocb_queue_mgr #(
   logic [EPOCHS-1:0]     present_next       [NUM_QUEUES];
   logic [7:0]            boundary_next      [NUM_QUEUES][EPOCHS];
   logic [EPOCHS-1:0]     older_next         [NUM_QUEUES][EPOCHS];
+
+  // grant waiting behind the one offered to the release unit
+  logic                  spare_valid;
+  logic [4:0]            spare_queue;
+  logic [7:0]            spare_row;
+  logic [40:0]           spare_addr;
+  logic                  spare_doorbell;
+  logic                  spare_length;
+  logic                  grant_load;
 
   // arbitration
   logic [NUM_QUEUES-1:0] eligible;
@@ -133,6 +144,11 @@ module ocb_queue_mgr #(
   logic [NUM_QUEUES-1:0] cut_hit;
   logic [EPOCHS-1:0]     open_present       [NUM_QUEUES];
   logic [7:0]            cut_row            [NUM_QUEUES];
+
+  // local reset copy
+  always_ff @(posedge release_clk) begin
+    local_rst <= core_rst;
+  end
 
   assign read_entry = {read_word[63:15], read_word[1:0]};
   assign append_entry = {append_descriptor[63:15], append_descriptor[1:0]};
@@ -184,7 +200,8 @@ module ocb_queue_mgr #(
   // a queue granted in the last cycle has a stale eligible bit, so it waits one cycle
   assign request = eligible & ~last_pick;
   assign winner = round_robin(request, pointer);
-  assign room = !grant_valid || grant_take;
+  // a pick needs only a free spare entry, so it does not wait for the release unit's take
+  assign room = !spare_valid;
   assign pick = room ? winner : '0;
   assign winner_index = index_of(winner);
 
@@ -343,7 +360,7 @@ module ocb_queue_mgr #(
   // queue registers
   always_ff @(posedge release_clk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (core_rst) begin
+      if (local_rst) begin
         head[q] <= 8'(q);
         tail[q] <= 8'(q);
         head_valid[q] <= 1'b0;
@@ -371,7 +388,7 @@ module ocb_queue_mgr #(
 
   // arbiter registers
   always_ff @(posedge release_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       eligible <= '0;
       last_pick <= '0;
       pointer <= '0;
@@ -389,26 +406,46 @@ module ocb_queue_mgr #(
     end
   end
 
-  // grant register
+  // grant register and spare entry
+  // A pick made while the offered grant is not taken waits in the spare entry, and the grant
+  // register is loaded from the spare entry first.
+  assign grant_load = !grant_valid || grant_take;
+
   always_ff @(posedge release_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       grant_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end
+    else if (grant_load) begin
+      grant_valid <= spare_valid || pick != '0;
+      spare_valid <= 1'b0;
     end
     else if (pick != '0) begin
-      grant_valid <= 1'b1;
-    end
-    else if (grant_take) begin
-      grant_valid <= 1'b0;
+      spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge release_clk) begin
-    if (pick != '0) begin
+    if (grant_load && spare_valid) begin
+      grant_queue <= spare_queue;
+      grant_row <= spare_row;
+      grant_addr <= spare_addr;
+      grant_doorbell <= spare_doorbell;
+      grant_length <= spare_length;
+    end
+    else if (grant_load) begin
       grant_queue <= winner_index;
       grant_row <= winner_head;
       grant_addr <= winner_entry.addr;
       grant_doorbell <= winner_entry.doorbell;
       grant_length <= winner_entry.length;
+    end
+    if (!grant_load && pick != '0) begin
+      spare_queue <= winner_index;
+      spare_row <= winner_head;
+      spare_addr <= winner_entry.addr;
+      spare_doorbell <= winner_entry.doorbell;
+      spare_length <= winner_entry.length;
     end
   end
 
@@ -417,7 +454,7 @@ module ocb_queue_mgr #(
   assign fetch_hold = fetch_valid && !fetch_issue;
 
   always_ff @(posedge release_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       fetch_valid <= 1'b0;
       read_valid <= 1'b0;
     end
@@ -460,8 +497,9 @@ module ocb_queue_mgr #(
     end
   end
 
-  assign quiet = !fetch_valid && !read_valid;
+  assign quiet = !fetch_valid && !read_valid && !spare_valid;
   assign active = grant_valid
+               || spare_valid
                || fetch_valid
                || read_valid
                || eligible != '0

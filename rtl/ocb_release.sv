@@ -37,6 +37,8 @@ module ocb_release (
     logic        length;
   } block_t;
 
+  logic         local_rst;
+
   // block waiting to be read again after its data found the capture full
   logic         retry_valid;
   block_t       retry;
@@ -62,6 +64,11 @@ module ocb_release (
   logic         miss;
   logic [1:0]   flight_banks;
   logic         held_bank;
+
+  // local reset copy
+  always_ff @(posedge release_clk) begin
+    local_rst <= core_rst;
+  end
 
   assign source_valid = retry_valid || grant_valid;
   assign source = retry_valid ? retry : {grant_row, grant_queue, grant_addr, grant_doorbell, grant_length};
@@ -104,7 +111,7 @@ module ocb_release (
   assign grant_take = issue && !retry_valid && !miss;
 
   always_ff @(posedge release_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       retry_valid <= 1'b0;
       flight_valid <= 1'b0;
     end
@@ -132,7 +139,7 @@ module ocb_release (
   // capture and beat framing
   // a fifo reset drops the rest of a block that has started, so the fifo restarts on a first beat
   always_ff @(posedge release_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       held_valid <= 1'b0;
       held_beat <= 1'b0;
     end
@@ -161,7 +168,7 @@ module ocb_release (
 
   // block free once its data is captured
   always_ff @(posedge release_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       free_valid <= 1'b0;
     end
     else begin

@@ -60,7 +60,12 @@ module ocb_replay_log (
     return mask;
   endfunction
 
-  // head beat of the fifo
+  logic         local_rst;
+
+  // beat taken from the fifo, waiting for its decision
+  logic         intake_valid;
+  logic [306:0] intake_data;
+  logic         intake_taken;
   logic         beat_first;
   logic         beat_last;
   logic [7:0]   beat_epoch;
@@ -175,11 +180,36 @@ module ocb_replay_log (
   logic         capture_move;
   logic         above_watermark;
 
-  assign beat_first = fifo_data[306];
-  assign beat_last = fifo_data[305];
-  assign beat_epoch = fifo_data[304:297];
-  assign beat_addr = fifo_data[296:256];
-  assign beat_data = fifo_data[255:0];
+  // local reset copy
+  always_ff @(posedge log_clk) begin
+    local_rst <= core_rst;
+  end
+
+  // intake register
+  // The fifo's head beat is loaded into a register before it is decided on, which keeps the
+  // fifo's read multiplexer off the decision. A flush empties it with the fifo.
+  assign fifo_ready = !intake_valid || intake_taken;
+
+  always_ff @(posedge log_clk) begin
+    if (local_rst || inbound_flush) begin
+      intake_valid <= 1'b0;
+    end
+    else if (fifo_ready) begin
+      intake_valid <= fifo_valid;
+    end
+  end
+
+  always_ff @(posedge log_clk) begin
+    if (fifo_valid && fifo_ready) begin
+      intake_data <= fifo_data;
+    end
+  end
+
+  assign beat_first = intake_data[306];
+  assign beat_last = intake_data[305];
+  assign beat_epoch = intake_data[304:297];
+  assign beat_addr = intake_data[296:256];
+  assign beat_data = intake_data[255:0];
 
   // occupancy
   assign data_count = data_tail - data_head;
@@ -211,8 +241,8 @@ module ocb_replay_log (
   // intake
   // a first beat in the middle of a write can only follow a lost tail, so it is
   // handled like a flush and taken in the next cycle
-  assign restart = inbound_flush || (fifo_valid && beat_first && (receiving || discarding));
-  assign head_ready = fifo_valid && !restart && !trim_now && rollback_phase != ROLLBACK_TRIM;
+  assign restart = inbound_flush || (intake_valid && beat_first && (receiving || discarding));
+  assign head_ready = intake_valid && !restart && !trim_now && rollback_phase != ROLLBACK_TRIM;
   assign first_at_head = head_ready && !receiving && !discarding && beat_first;
   assign orphan_at_head = head_ready && !receiving && !discarding && !beat_first;
   assign continue_at_head = head_ready && receiving;
@@ -236,12 +266,12 @@ module ocb_replay_log (
              || discard_at_head;
   assign write_ends_in_group = store && beat_last && (beat_first ? beat_in_set : write_replay);
 
-  assign fifo_ready = store || drop;
+  assign intake_taken = store || drop;
 
   // dropped set
   // only a write at or after the last restart epoch empties the set, since late writes
   // of committed epochs such as the rollback's own committed epoch can still come first
-  assign set_clears = first_at_head && fifo_ready && !beat_in_set && !precedes(beat_epoch, restart_epoch);
+  assign set_clears = first_at_head && intake_taken && !beat_in_set && !precedes(beat_epoch, restart_epoch);
   assign range_first = rollback_committed + 8'd1;
   assign rollback_range = range_first <= rollback_restart
                         ? ~below(range_first) & below(rollback_restart)
@@ -270,7 +300,8 @@ module ocb_replay_log (
 
   assign above_watermark = data_count > log_watermark;
 
-  assign log_busy = receiving
+  assign log_busy = intake_valid
+                 || receiving
                  || discarding
                  || staging_valid
                  || header_write
@@ -322,7 +353,7 @@ module ocb_replay_log (
 
   // tails and write starts
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       data_tail <= 9'd0;
       header_tail <= 8'd0;
       write_data_start <= 9'd0;
@@ -350,7 +381,7 @@ module ocb_replay_log (
 
   // heads and replay boundary
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       data_head <= 9'd0;
       header_head <= 8'd0;
       replay_end <= 8'd0;
@@ -385,7 +416,7 @@ module ocb_replay_log (
 
   // write framing
   always_ff @(posedge log_clk) begin
-    if (core_rst || restart) begin
+    if (local_rst || restart) begin
       receiving <= 1'b0;
       discarding <= 1'b0;
       write_replay <= 1'b0;
@@ -413,7 +444,7 @@ module ocb_replay_log (
 
   // segment of up to 16 beats
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       segment_count <= 5'd0;
       segment_closed <= 1'b0;
     end
@@ -440,7 +471,7 @@ module ocb_replay_log (
 
   // write staging
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       staging_valid <= 1'b0;
       header_write <= 1'b0;
       header_write_index <= 7'd0;
@@ -464,7 +495,7 @@ module ocb_replay_log (
 
   // open epoch table
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       table_count <= 3'd0;
       for (int i = 0; i < EPOCHS; i++) begin
         table_epoch[i] <= 8'd0;
@@ -493,7 +524,7 @@ module ocb_replay_log (
 
   // rollback phase
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       rollback_phase <= ROLLBACK_IDLE;
       rollback_done <= 1'b0;
       rollback_limit <= 8'd0;
@@ -517,7 +548,7 @@ module ocb_replay_log (
 
   // a clear and a new range in one cycle leave the new range
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       dropped_set <= 256'd0;
     end
     else if (rollback_start) begin
@@ -530,7 +561,7 @@ module ocb_replay_log (
 
   // replay sequencing
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       replay_state <= REPLAY_IDLE;
       replay_left <= 5'd0;
     end
@@ -570,7 +601,7 @@ module ocb_replay_log (
 
   // read capture beside the macros
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       inflight_valid <= 1'b0;
       capture_valid <= 1'b0;
     end
@@ -598,6 +629,7 @@ module ocb_replay_log (
   end
 
   // replay port
+  // rp_valid follows core_rst itself, so that it is low within four edges of core_rst_n
   always_ff @(posedge log_clk) begin
     if (core_rst) begin
       rp_valid <= 1'b0;
@@ -622,7 +654,7 @@ module ocb_replay_log (
 
   // watermark
   always_ff @(posedge log_clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       log_above_watermark <= 1'b0;
     end
     else begin

@@ -977,18 +977,21 @@ module ocb_tb;
     for (int i = 0; i < 40; i++)
       send_write((queue + 1 + i % (NUM_QUEUES - 1)) % NUM_QUEUES, epoch + 8'd1, 1);
     wait_ob_idle();
+
+    // after a pause the window opens before the queue resumes, so that a slow first pick counts
     if (pause) begin
       send_config(0, 32'd1 << queue, epoch);
       wait_ob_idle();
       cycles(60);
-      send_config(0, 32'd0, epoch);
-      wait_ob_idle();
     end
-    cycles(20);
-
+    else
+      cycles(20);
     release_epoch = epoch;
     release_beats = 0;
     release_measure = 1'b1;
+    if (pause)
+      send_config(0, 32'd0, epoch);
+
     waited = 0;
     while ((model.queue_blocks[queue].size() > 0 || model.device_block != null) && waited < 5000) begin
       @(posedge core_clk);
@@ -996,7 +999,8 @@ module ocb_tb;
     end
     release_measure = 1'b0;
     result = percent(longint'(release_beats), release_last - release_first, io_period);
-    if (!pause)
+    $display("queue %0d: %0d beats at %0d%% %0s", queue, release_beats, result, pause ? "after a pause" : "after one-beat appends");
+    if (!pause && queue == 3)
       $display("FIGURE single_queue_recovered_pct %0d", result);
     if (release_beats < 100 || result < 95)
       fail($sformatf("queue %0d released the last %0d beats of its backlog at %0d%% of the io_clk rate%0s",
@@ -1005,8 +1009,52 @@ module ocb_tb;
     drain();
   endtask
 
+  function automatic int committed_blocks(int queue);
+    int count;
+    count = 0;
+    foreach (model.queue_blocks[queue][i])
+      if (model.queue_blocks[queue][i].committed)
+        count++;
+    return count;
+  endfunction
+
+  // A block appended behind the only cached block of its queue is cached from its own descriptor
+  // write and is not read back. It therefore leaves while one-beat packets of other queues take
+  // the descriptor memory in every cycle.
+  task automatic short_queue_flood(int queue, bit [7:0] committed);
+    realtime first_done;
+    int waited;
+    send_write(queue, committed, 1);
+    send_write(queue, committed, 1);
+    for (int i = 0; i < 60; i++)
+      send_write((queue + 1 + i % (NUM_QUEUES - 1)) % NUM_QUEUES, committed + 8'd1, 1);
+    waited = 0;
+    while (committed_blocks(queue) < 2 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    while (committed_blocks(queue) == 2 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    first_done = $realtime;
+    while (committed_blocks(queue) > 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 500)
+      fail($sformatf("the two blocks of queue %0d did not both leave: %0d of them still held", queue, committed_blocks(queue)));
+    else if ($realtime - first_done > 20.0)
+      fail($sformatf("second block of queue %0d left %0.1f ns after the first, with %0d packets of other queues still to send",
+                     queue, $realtime - first_done, ob_pending.size()));
+    wait_ob_idle();
+    commit(committed + 8'd1);
+    drain();
+  endtask
+
   task automatic test_single_queue();
     int release_result;
+    bit [7:0] epoch;
     start_up();
     establish(8'd5);
     for (int i = 0; i < 100; i++)
@@ -1018,32 +1066,51 @@ module ocb_tb;
     if (release_result < 95)
       fail($sformatf("single queue of 64-byte writes released at %0d%% of the io_clk rate", release_result));
 
-    // the same queue with one doorbell in eight and ingress running
-    for (int i = 0; i < 96; i++)
-      if (i % 8 == 7)
-        send_doorbell(3, 8'd7);
-      else
-        send_write(3, 8'd7, 2);
-    wait_ob_idle();
-    cycles(30);
-    exec_epoch = 8'd8;
-    ob_stream_queue = 3;
-    ob_stream_on = 1'b1;
-    measure_release(8'd7, release_result);
-    ob_stream_on = 1'b0;
-    $display("FIGURE single_queue_busy_release_pct %0d", release_result);
-    wait_ob_idle();
-    commit(8'd8);
-    drain();
+    // each queue with one doorbell in eight, while ingress appends to the same queue
+    epoch = 8'd7;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      for (int i = 0; i < 96; i++)
+        if (i % 8 == 7)
+          send_doorbell(queue, epoch);
+        else
+          send_write(queue, epoch, 2);
+      wait_ob_idle();
+      cycles(30);
+      exec_epoch = epoch + 8'd1;
+      ob_stream_queue = queue;
+      ob_stream_on = 1'b1;
+      measure_release(epoch, release_result);
+      ob_stream_on = 1'b0;
+      $display("queue %0d: %0d%% with appends to the same queue", queue, release_result);
+      if (queue == 3)
+        $display("FIGURE single_queue_busy_release_pct %0d", release_result);
+      if (release_result < 95)
+        fail($sformatf("queue %0d with one doorbell in eight released at %0d%% while ingress appended to it",
+                       queue, release_result));
+      wait_ob_idle();
+      commit(epoch + 8'd1);
+      drain();
+      epoch = epoch + 8'd2;
+    end
+    ob_stream_queue = -1;
 
     // One-beat appends to the other queues hold off the descriptor reads of a releasing queue and
     // leave it without a cached successor. A pause lets the cache fill again, and the rest of the
-    // backlog must then leave at the full rate.
-    for (int queue = 0; queue < NUM_QUEUES; queue++)
-      single_queue_disturbed(queue, 8'd9 + 8'(2 * queue), 1'b1);
+    // backlog must then leave at the full rate. Without a pause the chained refill must restore it.
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      single_queue_disturbed(queue, epoch, 1'b1);
+      epoch = epoch + 8'd2;
+    end
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      single_queue_disturbed(queue, epoch, 1'b0);
+      epoch = epoch + 8'd2;
+    end
 
-    // recovery without a pause
-    single_queue_disturbed(3, 8'd30, 1'b0);
+    epoch = epoch - 8'd1;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      short_queue_flood(queue, epoch);
+      epoch = epoch + 8'd1;
+    end
   endtask
 
   task automatic test_dense();
@@ -1453,6 +1520,27 @@ module ocb_tb;
       wait_watermark(2'b00);
       send_config(1, 32'd192, committed);
       send_config(2, 32'd192, committed);
+      drain();
+    end
+
+    // A core reset empties both dropped sets. Only a packet or write at or after the restart
+    // epoch ends a set, so after each reset the links carry, in rising order, one packet and one
+    // write of every epoch that does not end it. The first reset is followed by a rollback that
+    // names 126 and restarts at 128, the second by a commit of 255.
+    for (int round = 0; round < 2; round++) begin
+      #(0.1 + 0.05 * random_range(0, 16));
+      core_reset(20.0);
+      if (round == 0) begin
+        rollback(8'd126, 8'd128);
+        wait_ck_idle();
+        wait_credits();
+      end
+      else
+        establish(8'd255);
+      for (int e = 128 * round; e <= 126 + 129 * round; e++) begin
+        send_write(e % NUM_QUEUES, 8'(e), 1);
+        send_inbound(8'(e), 1);
+      end
       drain();
     end
   endtask
