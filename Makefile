@@ -26,7 +26,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/ocb/base
 
 # A stage runs again only when the content of its inputs changes. Each stamp
-# holds the checksums of its inputs and is rewritten only when they differ.
+# holds the checksums of its inputs and is rewritten only when they differ,
+# after the stage before it has been brought up to date.
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ md5sum $(1); echo "$(2)"; } > $@.new
@@ -55,35 +56,41 @@ $(BUILD)/synth.v: $(STAMPS)/synth.md5
 synth: $(BUILD)/synth.v
 
 # floorplan, with the flops replaced by their scan twins
-$(STAMPS)/floorplan.md5: FORCE
+$(STAMPS)/floorplan.md5: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v $(FLOW_TCL) flow/floorplan.tcl flow/scan_replace.tcl,$(MACROS))
 
-$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5 $(BUILD)/synth.v
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	SYNTH_NETLIST=$(BUILD)/synth.v OUTPUT_DB=$@ \
 		$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
 floorplan: $(BUILD)/floorplan.odb
 
 # power grid
-$(STAMPS)/pdn.md5: FORCE
+$(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_TCL) flow/pdn.tcl,)
 
-$(BUILD)/pdn.odb: $(STAMPS)/pdn.md5 $(BUILD)/floorplan.odb
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.md5
 	INPUT_DB=$(BUILD)/floorplan.odb OUTPUT_DB=$@ \
 		$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
 
 pdn: $(BUILD)/pdn.odb
 
 # placement, scan stitching and timing repair
-$(STAMPS)/place.md5: FORCE
-	$(call stamp,$(BUILD)/pdn.odb $(SDC_FLOW) $(SDC_FUNC) $(FLOW_TCL) flow/place.tcl flow/scan_stitch.tcl,)
+$(STAMPS)/place.md5: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb $(SDC_FLOW) $(SDC_FUNC) $(FLOW_TCL) flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl,)
 
-$(BUILD)/place.odb: $(STAMPS)/place.md5 $(BUILD)/pdn.odb
+$(BUILD)/place.odb: $(STAMPS)/place.md5
 	INPUT_DB=$(BUILD)/pdn.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
 		CHAIN_FILE=$(BUILD)/scan_chains.txt \
 		$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
-place: $(BUILD)/place.odb
+# Reports read the placed database in a session of their own, so that a
+# report can be made again without placing again.
+$(REPORTS)/place_timing.rpt: $(BUILD)/place.odb flow/place_report.tcl
+	PLACED_DB=$(BUILD)/place.odb SDC_FILE=$(SDC_FLOW) REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) -log $(BUILD)/place_report.log flow/place_report.tcl
+
+place: $(BUILD)/place.odb $(REPORTS)/place_timing.rpt
 
 check-floorplan: $(BUILD)/place.odb
 	PLACED_DB=$(BUILD)/place.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb CHAIN_FILE=$(BUILD)/scan_chains.txt \
@@ -91,7 +98,7 @@ check-floorplan: $(BUILD)/place.odb
 
 # The flow for CI stops after global placement, with the checks that must
 # hold there: constraints, macros, supplies, pins and chains.
-$(BUILD)/ci/global.odb: $(STAMPS)/place.md5 $(BUILD)/pdn.odb
+$(BUILD)/ci/global.odb: $(STAMPS)/place.md5
 	@mkdir -p $(BUILD)/ci
 	INPUT_DB=$(BUILD)/pdn.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(BUILD)/ci \
 		CHAIN_FILE=$(BUILD)/ci/scan_chains.txt PLACE_STOP=global \

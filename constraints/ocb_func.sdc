@@ -99,12 +99,17 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[14] scan_out[15]
 # scan enable in the flow
 # In the flow scan_en is timed against each clock that it reaches. Paths
 # between clocks through it are cut, because the tester changes scan_en
-# only while the clocks are stopped.
+# only while the clocks are stopped. Its setup is given ten cycles, the
+# shift period of 10 ns, since it changes only in shift mode. Neither
+# signed-off mode uses these lines: func holds scan_en low and shift times
+# it at the 10 ns clocks.
 if {[info exists ::scan_enable_free]} {
   foreach outside [list $core_outside $io_outside $fabric_outside] {
     set_input_delay {*}$outside -max 400 -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
   }
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
   foreach launch {core_clk io_clk fab_clk} {
     foreach capture {core_clk io_clk fab_clk} {
       if {$launch ne $capture} {

@@ -41,6 +41,12 @@ set scan_chain_limit 1150
 
 # placement
 set place_density 0.62
+
+# Nets with more sinks than the threshold get a buffer tree by location
+# after global placement, in groups of fanout_group sinks.
+set fanout_threshold 250
+set fanout_group 48
+set fanout_buffer BUFx6f_ASAP7_75t_L
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4

@@ -48,7 +48,24 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - density overflow 0.099, no route estimate
      - not routed
      - 95,258 cells, 13,284 µm² of cells, 52.8% placed
+   * - Repaired placement, commit a8ab187
+     - placement with repair
+     - core_clk -439.4, io_clk -422.6, fab_clk -445.8 (``scan_en``)
+     - core_clk -2172.6, io_clk -600.2, fab_clk -339.7
+     - core_clk -15.1 (ideal clocks)
+     - none in the route estimate
+     - not routed
+     - 105,652 instances, 23,643 µm², 54%
+   * - Placement, commit fedc75f
+     - placement with repair
+     - core_clk +6.3, io_clk +200.4, fab_clk +47.2
+     - 0, 0, 0
+     - core_clk -14.7 (ideal clocks)
+     - none in the route estimate
+     - not routed
+     - 108,570 instances, 23,906 µm², 54%
 
 The records beside this table give cause and fix: First synthesis and the
-queue count, Global placement run time, and Placement timing at global
-placement.
+queue count, Global placement run time, Placement timing at global
+placement, Placement repair and the scan enable tree, and Placement timing
+after the RTL timing changes.
