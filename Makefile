@@ -121,3 +121,4 @@ clean:
 FORCE:
 
 include flow/ci.mk
+include flow/checks.mk

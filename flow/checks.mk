@@ -1,0 +1,146 @@
+CHECK_DB ?= $(BUILD)/final.odb
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_SDC ?= $(SDC_FUNC)
+CHECK_SPEF_slow ?= $(BUILD)/views/ocb_slow.spef
+CHECK_SPEF_fast ?= $(BUILD)/views/ocb_fast.spef
+CHECK_DIR ?= $(BUILD)/checks
+SELFTEST := $(CHECK_DIR)/selftest
+
+OWN_CHECK_TARGETS := check-scan-shift check-four-state check-clock-report check-gated-share check-slvt-share
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECK_TARGETS) $(OWN_CHECK_TARGETS:=-selftest) \
+	check-clock-report-slow check-clock-report-fast
+
+# Every check runs even after an earlier one has failed, so that one run
+# reports them all.
+own-checks own-checks-selftest:
+	@failed=0; \
+	for target in $(if $(filter %-selftest,$@),$(OWN_CHECK_TARGETS:=-selftest),$(OWN_CHECK_TARGETS)); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$failed of $(words $(OWN_CHECK_TARGETS)) failed"; \
+	test $$failed -eq 0
+
+# cell models
+# Run-time copies of the platform's models, renamed for each threshold that
+# the design uses. The models have no delays, so flop and latch outputs get
+# 50 ps, to avoid races between flops at different depths of the clock tree.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MODELS = $(CHECK_DIR)/cells/*.v $(wildcard macros/*.v)
+
+$(CHECK_DIR)/cells/models.stamp:
+	@mkdir -p $(@D)
+	for threshold in L SL; do \
+	  for model in $(CELL_MODELS)/asap7sc7p5t_*.v; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #0.05 (\2,/' \
+	      $$model > $(@D)/$$(basename $$model .v)_$$threshold.v || exit 1; \
+	  done; \
+	done
+	grep -q 'buf #0.05 (QN' $(@D)/asap7sc7p5t_SEQ_*_L.v
+	touch $@
+
+# netlist of a database for the simulations, without fill, decap and tap cells
+$(CHECK_DIR)/netlist.tcl: flow/checks.mk
+	@mkdir -p $(@D)
+	printf '%s\n' 'read_db $$::env(NETLIST_DB)' \
+	  'set physical {}' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[[$$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {' \
+	  '    lappend physical $$inst' \
+	  '  }' \
+	  '}' \
+	  'foreach inst $$physical {' \
+	  '  odb::dbInst_destroy $$inst' \
+	  '}' \
+	  'write_verilog $$::env(NETLIST)' > $@
+
+$(CHECK_DIR)/database.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(CHECK_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECK_DIR)/ocb.v: $(CHECK_DIR)/database.md5 $(CHECK_DIR)/netlist.tcl
+	NETLIST_DB=$(CHECK_DB) NETLIST=$@ $(OPENROAD) $(CHECK_DIR)/netlist.tcl
+
+# scan shift through every chain
+check-scan-shift: $(CHECK_DIR)/ocb.v $(CHECK_DIR)/cells/models.stamp
+	scripts/scan_shift --netlist $< --chains $(CHECK_CHAINS) --library $(MODELS) --work $(CHECK_DIR)/scan_shift
+
+check-scan-shift-selftest: $(CHECK_DB) $(CHECK_DIR)/netlist.tcl $(CHECK_DIR)/cells/models.stamp
+	@mkdir -p $(SELFTEST)
+	CHECK_DB=$(CHECK_DB) CHAIN_FILE=$(CHECK_CHAINS) OUTPUT_DB=$(SELFTEST)/scan_rewired.odb \
+		$(OPENROAD) tests/cases/scan_rewired.tcl
+	NETLIST_DB=$(SELFTEST)/scan_rewired.odb NETLIST=$(SELFTEST)/scan_rewired.v $(OPENROAD) $(CHECK_DIR)/netlist.tcl
+	if scripts/scan_shift --netlist $(SELFTEST)/scan_rewired.v --chains $(CHECK_CHAINS) --library $(MODELS) \
+		--work $(SELFTEST)/scan_shift > $(SELFTEST)/scan_shift.out; then \
+	  echo "scan_shift passed a netlist with a rewired chain"; exit 1; \
+	fi
+	grep '^FAIL chain 3: ' $(SELFTEST)/scan_shift.out
+
+# four-state simulation from reset
+check-four-state: $(CHECK_DIR)/ocb.v $(CHECK_DIR)/cells/models.stamp
+	scripts/four_state --netlist $< --library $(MODELS) --work $(CHECK_DIR)/four_state
+
+check-four-state-selftest: $(CHECK_DB) $(CHECK_DIR)/netlist.tcl $(CHECK_DIR)/cells/models.stamp
+	@mkdir -p $(SELFTEST)
+	CHECK_DB=$(CHECK_DB) OUTPUT_DB=$(SELFTEST)/four_state_credit_open.odb $(OPENROAD) tests/cases/four_state_credit_open.tcl
+	NETLIST_DB=$(SELFTEST)/four_state_credit_open.odb NETLIST=$(SELFTEST)/four_state_credit_open.v \
+		$(OPENROAD) $(CHECK_DIR)/netlist.tcl
+	if scripts/four_state --netlist $(SELFTEST)/four_state_credit_open.v --library $(MODELS) \
+		--work $(SELFTEST)/four_state > $(SELFTEST)/four_state.out; then \
+	  echo "four_state passed a netlist with ob_credit unknown"; exit 1; \
+	fi
+	grep -m 1 '^unknown at .* ob_credit [xz]' $(SELFTEST)/four_state.out
+
+# trunk report, one corner a session
+check-clock-report: check-clock-report-slow check-clock-report-fast
+
+check-clock-report-slow check-clock-report-fast: check-clock-report-%: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_CORNER=$* \
+		$(OPENROAD) -log $(CHECK_DIR)/clock_report_$*.rpt scripts/clock_report.tcl
+
+check-clock-report-selftest: $(CHECK_DB)
+	@mkdir -p $(SELFTEST)
+	CHECK_DB=$(CHECK_DB) OUTPUT_DB=$(SELFTEST)/clock_gate_moved.odb $(OPENROAD) tests/cases/clock_gate_moved.tcl
+	if CHECK_DB=$(SELFTEST)/clock_gate_moved.odb CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF_slow) CHECK_CORNER=slow \
+		$(OPENROAD) scripts/clock_report.tcl > $(SELFTEST)/clock_report.out; then \
+	  echo "clock_report passed a database with the log gate 60 um away"; exit 1; \
+	fi
+	grep '^FAIL log gate .* from the core_clk pin' $(SELFTEST)/clock_report.out
+
+# share of gated core_clk flops
+check-gated-share: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/gated_share.tcl
+
+check-gated-share-selftest: $(CHECK_DB)
+	@mkdir -p $(SELFTEST)
+	CHECK_DB=$(CHECK_DB) OUTPUT_DB=$(SELFTEST)/clock_gate_bypassed.odb $(OPENROAD) tests/cases/clock_gate_bypassed.tcl
+	if CHECK_DB=$(SELFTEST)/clock_gate_bypassed.odb $(OPENROAD) scripts/gated_share.tcl > $(SELFTEST)/gated_share.out; then \
+	  echo "gated_share passed a database with the ingress gate bypassed"; exit 1; \
+	fi
+	grep '^FAIL .* core_clk flops gated' $(SELFTEST)/gated_share.out
+
+# share of SLVT cells
+check-slvt-share: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/slvt_share.tcl
+
+# every LVT cell swapped for its SLVT twin
+check-slvt-share-selftest: $(CHECK_DB)
+	@mkdir -p $(SELFTEST)
+	printf '%s\n' 'read_db $(CHECK_DB)' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[regsub {_ASAP7_75t_L$$} [[$$inst getMaster] getName] _ASAP7_75t_SL name]} {' \
+	  '    set twin [[ord::get_db] findMaster $$name]' \
+	  '    if {$$twin ne "NULL"} {' \
+	  '      $$inst swapMaster $$twin' \
+	  '    }' \
+	  '  }' \
+	  '}' \
+	  'write_db $(SELFTEST)/slvt_swapped.odb' > $(SELFTEST)/slvt_swap.tcl
+	$(OPENROAD) $(SELFTEST)/slvt_swap.tcl
+	if CHECK_DB=$(SELFTEST)/slvt_swapped.odb $(OPENROAD) scripts/slvt_share.tcl > $(SELFTEST)/slvt_share.out; then \
+	  echo "slvt_share passed a database with every cell SLVT"; exit 1; \
+	fi
+	grep '^FAIL SLVT share' $(SELFTEST)/slvt_share.out
