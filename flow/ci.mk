@@ -10,7 +10,7 @@ ci:
 	  echo "== $$1"; shift; \
 	  if "$$@"; then passed=$$((passed + 1)); else echo "FAILED: $$*"; failed=$$((failed + 1)); fi; \
 	}; \
-	step "sources and testbench" signoff run $(CI_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/signoff; \
+	step "sources and testbench" signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff; \
 	step "placement and floorplan targets" $(MAKE) --no-print-directory ci-place; \
 	step "early sign-off" signoff run $(CI_CONFIG) --early $(CI_PLACED_DB) --out $(BUILD)/ci/signoff_early; \
 	echo "$$passed passed, $$failed failed"; \
