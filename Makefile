@@ -38,7 +38,7 @@ FLOW_TCL := flow/settings.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place ci-place cts route views signoff model check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place ci-place cts grt route final views signoff model check-floorplan clean FORCE
 all: place
 
 # synthesis
@@ -108,9 +108,103 @@ ci-place: $(BUILD)/ci/global.odb
 	PLACED_DB=$< FLOORPLAN_DB=$(BUILD)/floorplan.odb CHAIN_FILE=$(BUILD)/ci/scan_chains.txt \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-cts route views signoff:
-	@echo "$@: not written yet" >&2
-	@false
+ROUTE_TCL := $(FLOW_TCL) flow/route_settings.tcl flow/report.tcl
+
+# clock tree and its timing repair
+$(STAMPS)/cts.md5: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/cts.tcl,)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.md5
+	INPUT_DB=$(BUILD)/place.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+cts: $(BUILD)/cts.odb
+
+# global route and repair, saved so that detailed routing can start again from it
+$(STAMPS)/grt.md5: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/global_route.tcl,)
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.md5
+	INPUT_DB=$(BUILD)/cts.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) -log $(BUILD)/grt.log flow/global_route.tcl
+
+grt: $(BUILD)/grt.odb
+
+# detailed route
+$(STAMPS)/route.md5: $(BUILD)/grt.odb FORCE
+	$(call stamp,$(BUILD)/grt.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/route.tcl,)
+
+$(BUILD)/route.odb: $(STAMPS)/route.md5
+	INPUT_DB=$(BUILD)/grt.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+route: $(BUILD)/route.odb
+
+# fill, then the GDS merged with the platform's cell layouts
+$(STAMPS)/final.md5: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(ROUTE_TCL) flow/final.tcl,)
+
+$(BUILD)/final.odb: $(STAMPS)/final.md5
+	@mkdir -p $(BUILD)/gds
+	INPUT_DB=$(BUILD)/route.odb OUTPUT_DB=$@ DEF_FILE=$(BUILD)/gds/ocb.def REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
+
+# The layer file names its LEFs relative to the DEF's folder, so the copy
+# made for this run sits beside the DEF. The fakeram macros have no layout
+# in the platform and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/gds/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/gds/ocb.lyt --lef-files $(BUILD)/gds/tech.lef $(GDS_LEFS) --reference-dir $(BUILD)/gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ocb -rd in_def=$(BUILD)/gds/ocb.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(BUILD)/gds/ocb.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/gds.log >&2; false; }
+
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+# hand-off views: GDS, abstract, netlist, SDC of both modes, and timing
+# models and parasitics for each corner, written in a session each
+VIEWS := $(BUILD)/views
+$(STAMPS)/views.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb $(SDC_FUNC) constraints/ocb_shift.sdc $(ROUTE_TCL) flow/views.tcl flow/abstract.tcl,)
+
+$(VIEWS)/ocb_%.lib: $(STAMPS)/views.md5
+	INPUT_DB=$(BUILD)/final.odb SDC_FILE=$(SDC_FUNC) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* \
+		$(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl
+
+$(VIEWS)/ocb.lef: $(STAMPS)/views.md5
+	INPUT_DB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) \
+		$(OPENROAD) -log $(BUILD)/abstract.log flow/abstract.tcl
+
+$(VIEWS)/ocb.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/ocb_slow.lib $(VIEWS)/ocb_fast.lib $(VIEWS)/ocb.lef $(VIEWS)/ocb.gds \
+	$(VIEWS)/ocb_func.sdc $(VIEWS)/ocb_shift.sdc
+
+# The whole flow, then the sign-off command and the project's own checks.
+# Both run even when the first fails, so that one run shows every miss.
+SIGNOFF_CONFIG ?= signoff/ocb.toml
+OWN_CHECKS ?= own-checks
+signoff: final views
+	@failed=0; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 model:
 	$(MAKE) -C formal

@@ -1,0 +1,86 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/report.tcl
+read_db $::env(INPUT_DB)
+source [file dirname [info script]]/common.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# The centre column gives up M5 inside the band, so that the clock
+# crossings, which may use M4 to M7 and run north to south, take M7.
+set core [$block getCoreArea]
+set core_xc [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set band_y0 [expr {[[odb::dbIntProperty_find $block fabric_band_y0] getValue] / double($dbu)}]
+set band_y1 [expr {[[odb::dbIntProperty_find $block fabric_band_y1] getValue] / double($dbu)}]
+set_global_routing_region_adjustment \
+  [list [expr {$core_xc - $column_half_width}] $band_y0 [expr {$core_xc + $column_half_width}] $band_y1] \
+  -layer $crossing_bypass_layer -adjustment 1.0
+
+# route
+file delete {*}[glob -nocomplain $reports/grt_congestion*.rpt] $reports/grt_overflow.rpt
+pin_access
+set failed [catch {
+  global_route -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $reports/grt_congestion.rpt
+} message]
+report_overflow $reports/grt_congestion.rpt $reports/grt_overflow.rpt
+if {$failed} {
+  error $message
+}
+estimate_parasitics -global_routing
+report_slack $reports/grt_timing_before_repair.rpt
+
+# repair on global route parasitics
+# The cells move once for all repairs, and the design is then routed again
+# in full. Incremental global routing after repair_design crashed the
+# router (signal 11) on this design.
+repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes -skip_last_gasp
+
+# Hold is repaired on placement parasitics. On global-route parasitics the
+# router redid the dirty nets after every buffer, and 4,114 endpoints took
+# over 15 minutes without a logged step.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+grt::clear_route_guides
+global_route -congestion_iterations $congestion_iterations -verbose \
+  -congestion_report_file $reports/grt_congestion_repair.rpt
+report_overflow $reports/grt_congestion_repair.rpt $reports/grt_overflow.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
+if {[check_antennas -report_file $reports/grt_antennas.rpt] > 0} {
+  repair_antennas -iterations $antenna_iterations
+  check_placement -verbose
+  check_antennas -report_file $reports/grt_antennas.rpt
+}
+check_placement -verbose
+write_db $::env(OUTPUT_DB)
+
+# reports
+estimate_parasitics -global_routing
+report_slack $reports/grt_timing.rpt
+report_clock_tree $reports/grt_clock.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $reports/grt_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 > $reports/grt_hold_paths.rpt
+set report [open $reports/grt_crossing.rpt w]
+foreach net [$block getNets] {
+  if {[string match crossing_*_trunk [$net getName]]} {
+    utl::redirectStringBegin
+    report_wire_length -net [$net getName] -global_route -verbose
+    puts $report [utl::redirectStringEnd]
+  }
+}
+close $report

@@ -1,0 +1,56 @@
+# The stages after placement keep their settings here, apart from
+# settings.tcl, so that changing one of them does not place the design again.
+
+# clock tree
+# Clock wires are estimated with the resistance of M5, because the
+# platform's clock default (51 ohm/um) is nearly three times that of M5.
+set clock_wire_layer M5
+# The tree is built of SLVT cells. With LVT cells the latest core_clk sink
+# was 432 ps after balancing at SS, with SLVT 355 ps, against 350 ps.
+set cts_buffers {BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_cluster_size 16
+set cts_cluster_diameter 40
+# The wrapper's ICGx1 gave a 250 ps slew at SS on the wire to its region's
+# root buffer, so every regional gate is upsized.
+set gate_master ICGx4_ASAP7_75t_SL
+set ungated_buffer BUFx12_ASAP7_75t_SL
+set gate_pitch 2.0
+set gate_row 2
+set gate_distance_limit 20.0
+
+# The release and log regions reach the south strip through a pair of
+# buffers at the two edges of the fabric band in the centre column.
+set crossing_gates {release log}
+set crossing_buffer BUFx12_ASAP7_75t_SL
+set crossing_pitch 3.0
+set crossing_layer M7
+set crossing_bypass_layer M5
+
+# branch balancing below the core_clk trunk, step in ps at SS
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_step 18.0
+set balance_rounds 12
+
+# timing repair, margins in ps
+# Setup repair works on the worst endpoints only, with a bound on its
+# attempts and without its last-gasp phase. Over all 4,567 failing
+# endpoints after the tree it ran for 20 minutes without a logged step, on
+# paths that the RTL must shorten.
+set hold_margin 15
+set repair_tns_percent 0
+set repair_max_passes 50
+
+# routing
+set congestion_iterations 30
+set antenna_iterations 3
+
+# finishing
+# Each threshold's implant is filled with its own cells.
+set fill_cells {}
+foreach threshold {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$threshold
+  }
+}
+set physical_masters {FILLER* DECAP* TAPCELL*}
