@@ -710,6 +710,22 @@ parasitics.
 The macros' clock pins hang on the gated tree of their region and are balanced
 with its flip-flops.
 
+The tree is built in the flow's clock stage as follows. The four gates are
+placed on the row below the core_clk pin, 2 to 5 µm from it, and the ungated
+registers hang on a buffer beside them, so that the root drives five branches
+of similar load. The sinks of the release and log regions that lie south of
+the band hang on a pair of buffers at the band's two edges in the centre
+column, where no macro stands. Global routing is asked to give up M5 inside the
+band in that column, so that the crossing takes M7 as planned, but the routed
+trunks still run mostly on M5 (66 of 76 µm for release, 68 of 74 µm for log in
+the first routed run). The column is free of macros and of the bus's M6
+wires, so the crossing is legal on M5. The SRAM clock pins are taken off while the tree is
+built and are hung on the nearest register leaf of their region afterwards,
+because the tree builder otherwise clocks macros from a tree of their own.
+Each branch is then delayed by buffers in front of its gate until its mean
+arrival is within three quarters of a buffer of the latest branch. Every clock
+cell is SLVT, because the LVT tree missed the insertion limit by 80 ps at SS.
+
 io_clk has no gates. Its farthest sinks are the device port and the inbound
 port at the two ends of the south strip, about 135 µm from the pin, and its
 insertion is expected near 220 ps.

@@ -15,6 +15,10 @@ file mkdir $reports
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+# Placement estimates of clock nets, used for the hold repair, take the
+# resistance of M5 as in the clock stage. With the platform's default the
+# estimated skew put 14,139 unneeded hold buffers on the scan paths.
+set_wire_rc -clock -layer $clock_wire_layer
 
 # The centre column gives up M5 inside the band, so that the clock
 # crossings, which may use M4 to M7 and run north to south, take M7.
@@ -55,8 +59,11 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
+# The hold buffers fill the rows, and the second route may leave a few
+# overflowing edges (37 of 5.6 million tracks in one run) for the detailed
+# router. The overflow is reported and judged before detailed routing.
 grt::clear_route_guides
-global_route -congestion_iterations $congestion_iterations -verbose \
+global_route -congestion_iterations $congestion_iterations -verbose -allow_congestion \
   -congestion_report_file $reports/grt_congestion_repair.rpt
 report_overflow $reports/grt_congestion_repair.rpt $reports/grt_overflow.rpt
 
