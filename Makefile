@@ -38,7 +38,7 @@ FLOW_TCL := flow/settings.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place ci-place cts grt route final views signoff model check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place ci-place cts grt route eco final views signoff model check-floorplan clean FORCE
 all: place
 
 # synthesis
@@ -140,7 +140,20 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 
 route: $(BUILD)/route.odb
 
+# the last timing repair on the routed block, from extracted parasitics
+# (run on its own, see the fill stage below)
+$(STAMPS)/eco.md5: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/eco.tcl,)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.md5
+	INPUT_DB=$(BUILD)/route.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
+		$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+eco: $(BUILD)/eco.odb
+
 # fill, then the GDS merged with the platform's cell layouts
+# The ECO stage is not in this chain yet: its incremental route left broken
+# guides on about a thousand nets in its first run.
 $(STAMPS)/final.md5: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(ROUTE_TCL) flow/final.tcl,)
 

@@ -64,8 +64,33 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - none in the route estimate
      - not routed
      - 108,570 instances, 23,906 µm², 54%
+   * - Clock tree, flow of commit d1d8d53 on the placement of fedc75f
+     - clock tree with repair
+     - core_clk +7.6, io_clk +169.9, fab_clk +49.5
+     - 0, 0, 0
+     - core_clk -44.3, io_clk -12.4, fab_clk -21.4 (14,005 hold buffers)
+     - not routed
+     - not routed
+     - insertion core_clk 354.5 ps, skew 58.3 ps (placement estimate)
+   * - Global route, commit 80d6ae3
+     - global route with repair
+     - core_clk -13.2, io_clk +146.8, fab_clk +14.0
+     - core_clk -0.05, others 0
+     - core_clk -18.2, io_clk -19.2, fab_clk -25.5
+     - 0 tracks, 0 in the band
+     - not routed
+     - 6,768 more hold buffers
+   * - First routed run, commit 80d6ae3
+     - GDS, full sign-off run
+     - core_clk -33.6, io_clk +174.8, fab_clk +29.7
+     - core_clk -0.13, others 0
+     - core_clk -22.7, io_clk -31.6, fab_clk -30.9
+     - 0
+     - 0 router markers, signoff drc passed
+     - 124,416 cells, 16,068 µm² of cells, 58% with macros
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
-placement, Placement repair and the scan enable tree, and Placement timing
-after the RTL timing changes.
+placement, Placement repair and the scan enable tree, Placement timing after the RTL
+timing changes, Clock tree (cell flavour and branch balancing), and First
+routed run. Routed figures come from the flow's own extraction.
