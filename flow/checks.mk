@@ -26,8 +26,6 @@ own-checks own-checks-selftest:
 # Run-time copies of the platform's models, renamed for each threshold that
 # the design uses. The models have no delays, so flop and latch outputs get
 # 50 ps, to avoid races between flops at different depths of the clock tree.
-# Their specify blocks are dropped, since Icarus rejects the clock gate's
-# edge-sensitive paths and no delay is taken from them.
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MODELS = $(CHECK_DIR)/cells/*.v $(wildcard macros/*.v)
 
@@ -36,7 +34,6 @@ $(CHECK_DIR)/cells/models.stamp:
 	for threshold in L SL; do \
 	  for model in $(CELL_MODELS)/asap7sc7p5t_*.v; do \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #0.05 (\2,/' \
-	      -e '/^\s*specify\b/,/^\s*endspecify\b/d' \
 	      $$model > $(@D)/$$(basename $$model .v)_$$threshold.v || exit 1; \
 	  done; \
 	done

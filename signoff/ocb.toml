@@ -40,6 +40,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are replaced by scan flops at the floorplan and the chains are stitched after global placement"
 
+# fields that the Interface document leaves free
+[[allow]]
+what = "constant_output"
+names = ["ck_rsp_data[16]", "ck_rsp_data[17]", "ck_rsp_data[18]", "ck_rsp_data[19]", "ck_rsp_data[20]", "ck_rsp_data[21]", "ck_rsp_data[22]", "ck_rsp_data[23]", "ck_rsp_data[24]", "ck_rsp_data[25]", "ck_rsp_data[26]"]
+reason = "bits 26:16 of every ck_ response carry no field and are sent as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["dv_queue[3]", "dv_queue[4]"]
+reason = "the queue field is five bits wide on every port, and with NUM_QUEUES at 8 its two upper bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ck_req_data[16]", "ck_req_data[17]", "ck_req_data[18]", "ck_req_data[19]", "ck_req_data[20]", "ck_req_data[21]", "ck_req_data[22]", "ck_req_data[23]", "ck_req_data[24]", "ck_req_data[25]", "ck_req_data[26]", "ck_req_data[27]"]
+reason = "bits 27:16 of a ck_ request carry no field and are ignored"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

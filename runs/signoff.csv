@@ -1,0 +1,23 @@
+name,figure,value
+ocb,bench_accept_pct,100
+ocb,bench_commit_latency_cycles,6
+ocb,bench_commit_to_dv_ps,10825
+ocb,bench_cycles,16963
+ocb,bench_dense_release_pct,64
+ocb,bench_release_pct,100
+ocb,bench_single_queue_busy_release_pct,100
+ocb,bench_single_queue_recovered_pct,100
+ocb,bench_single_queue_release_pct,100
+ocb,cell_area_um2,16068.6
+ocb,core_area_um2,44466.1
+ocb,die_area_um2,45437.1
+ocb,excepted_endpoints,5176
+ocb,exceptions,14
+ocb,hold_slack_ns,-0.033312
+ocb,max_delays_ns,1
+ocb,period_ns,1
+ocb,power_mw,129.603
+ocb,setup_slack_ns,-0.033647
+ocb,synth_cells,97921
+ocb,timed_endpoints,72898
+ocb,wire_length_um,914381
