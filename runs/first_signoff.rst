@@ -30,10 +30,10 @@ report.json and runs/signoff.csv):
      -
    * - structure
      - fail
-     - 13 constant outputs (``ck_rsp_data[26:16]``, ``dv_queue[4:3]``) and 12
+     - 13 constant outputs (``ck_rsp_data[26:16]``, ``ck_rsp_data[31:30]``) and 12
        unread inputs (``ck_req_data[27:16]``), fields that the Interface
        document leaves free. They are now listed under ``[[allow]]`` with
-       their reasons.
+       their reasons, and ``--only structure`` then passes (7 of 7).
    * - electrical
      - fail
      - 28 pins over the 0.32 ns slew limit at SS (worst 0.41 ns), and

@@ -48,8 +48,8 @@ reason = "bits 26:16 of every ck_ response carry no field and are sent as zero"
 
 [[allow]]
 what = "constant_output"
-names = ["dv_queue[3]", "dv_queue[4]"]
-reason = "the queue field is five bits wide on every port, and with NUM_QUEUES at 8 its two upper bits are zero"
+names = ["ck_rsp_data[30]", "ck_rsp_data[31]"]
+reason = "the response types are 1 to 3, so the two upper bits of the type field are always zero"
 
 [[allow]]
 what = "unread_input"
