@@ -108,7 +108,7 @@ ci-place: $(BUILD)/ci/global.odb
 	PLACED_DB=$< FLOORPLAN_DB=$(BUILD)/floorplan.odb CHAIN_FILE=$(BUILD)/ci/scan_chains.txt \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-ROUTE_TCL := $(FLOW_TCL) flow/route_settings.tcl flow/report.tcl
+ROUTE_TCL := $(FLOW_TCL) flow/route_settings.tcl flow/report.tcl flow/clock_balance.tcl
 
 # clock tree and its timing repair
 $(STAMPS)/cts.md5: $(BUILD)/place.odb FORCE
@@ -143,7 +143,7 @@ route: $(BUILD)/route.odb
 # the last timing repair on the routed block, from extracted parasitics
 # (run on its own, see the fill stage below)
 $(STAMPS)/eco.md5: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/eco.tcl,)
+	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/eco_settings.tcl flow/eco.tcl,)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.md5
 	INPUT_DB=$(BUILD)/route.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(INPUT_DB)
 source [file dirname [info script]]/common.tcl
 source $platform_dir/setRC.tcl
@@ -401,30 +402,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# mean late arrival at the slow corner below each leaf buffer, by clock
-proc leaf_means {} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    dict for {clock corners} [sink_arrivals $pin] {
-      if {[dict exists $corners slow]} {
-        dict lappend times $clock [$driver getName] [dict get $corners slow]
-      }
-    }
-  }
-  return [dict map {clock values} $times {
-    dict map {leaf arrivals} $values {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}
-  }]
-}
-
 # branch of a leaf buffer: the branch root net above it
 proc leaf_branch {leaf} {
   global branches
@@ -448,38 +425,12 @@ proc leaf_branch {leaf} {
   return ""
 }
 
-# A chain of delay buffers in front of an input pin, halfway between the
-# pin's cell and its driver, so that the chain also splits a long wire.
-proc add_delay {iterm count} {
-  global added balance_buffer
-  set inst [$iterm getInst]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  set driver "NULL"
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set driver [$candidate getInst]
-    }
-  }
-  if {$driver ne "NULL"} {
-    lassign [$driver getLocation] driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    incr added
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name balance_$added -net_name balance_${added}_clk
-  }
-}
-
 # Every leaf is brought within half a buffer of the latest leaf of its
 # clock, and a macro's leaf a buffer earlier, for the macros' hold time. Whole buffers that a branch's latest leaf can take, less one in
 # reserve against a buffer slower than the step, go in front of the branch
 # root first, and the rest in front of each leaf buffer. A
 # second pass corrects for the loads that the first one changed.
-set added 0
+set balance_count(balance) 0
 for {set pass 0} {$pass < 2} {incr pass} {
   dict for {clock means} [leaf_means] {
     set sorted [lsort -real -stride 2 -index 1 -decreasing $means]
@@ -498,7 +449,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     dict for {branch mean} $latest_of {
       set count [expr {int(($target - $mean) / $balance_step) - 1}]
       if {$count > 0} {
-        add_delay [dict get $heads $branch] $count
+        add_delay [dict get $heads $branch] $count balance
       } else {
         set count 0
       }
@@ -513,7 +464,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set count [expr {int($lead / $balance_step + 0.25)}]
       if {$count > 0} {
         set inst [[ord::get_db_block] findInst $leaf]
-        add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] $count
+        add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] $count balance
       }
     }
   }
@@ -521,7 +472,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
-puts "balance buffers: $added"
+puts "balance buffers: $balance_count(balance)"
 
 # Port delays count from the mean clock arrival once the tree exists, so
 # the constraints are read again.

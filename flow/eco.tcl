@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/eco_settings.tcl
 source [file dirname [info script]]/report.tcl
 read_db $::env(INPUT_DB)
 source [file dirname [info script]]/common.tcl

@@ -6,17 +6,13 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# The clock stage's balancing nets share their names with the buffers that
-# drive them, which breaks the netlist readers and the parasitics. They get
-# names of their own before anything is written.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename clock_net_[incr renamed]
-  }
+# A net named like a cell breaks the netlist readers and the parasitics.
+set clashes [lmap net [$block getNets] {
+  expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] nets share their names with cells: [lrange $clashes 0 9]"
 }
-puts "final: $renamed nets renamed"
 
 # fill and supplies
 filler_placement $fill_cells

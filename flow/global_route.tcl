@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(INPUT_DB)
 source [file dirname [info script]]/common.tcl
 source $platform_dir/setRC.tcl
@@ -42,13 +43,52 @@ if {$failed} {
   error $message
 }
 estimate_parasitics -global_routing
+report_clock_tree $reports/grt_clock_before_balance.rpt
+
+# leaf balancing on global-route parasitics
+# The clock stage balances on placement estimates, which in the third routed
+# run put the hold region's leaves up to 40 ps early and the south leaves up
+# to 15 ps late against extraction. The global route's estimate followed the
+# extracted leaf means within 5.5 ps (standard deviation), so the leaves are
+# balanced again here. Each leaf takes the nearest whole number of balance
+# steps to the latest leaf of its clock, and a macro's leaf arrives
+# macro_clock_lead earlier, for the macros' 50 ps hold time. The design is
+# then routed again in full, as after the repairs below.
+set balance_count(grt_balance) 0
+dict for {clock means} [leaf_means] {
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {leaf mean} $means {
+    set lead [expr {$target - $mean}]
+    if {[string match macro_leaf_* $leaf]} {
+      set lead [expr {$lead - $macro_clock_lead}]
+    }
+    set count [expr {int(round($lead / $balance_step))}]
+    set inst [$block findInst $leaf]
+    if {$count > 0 && [drives_registers_only $inst]} {
+      add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
+        $count grt_balance
+    }
+  }
+  puts [format "grt balance %s: %d leaves, latest %.1f ps" $clock [dict size $means] $target]
+}
+puts "grt balance buffers: $balance_count(grt_balance)"
+detailed_placement
+global_connect
+grt::clear_route_guides
+global_route -congestion_iterations $congestion_iterations -verbose -allow_congestion \
+  -congestion_report_file $reports/grt_congestion_balance.rpt
+report_overflow $reports/grt_congestion_balance.rpt $reports/grt_overflow.rpt
+estimate_parasitics -global_routing
 report_slack $reports/grt_timing_before_repair.rpt
+report_clock_tree $reports/grt_clock_balanced.rpt
 
 # repair on global route parasitics
 # The cells move once for all repairs, and the design is then routed again
 # in full. Incremental global routing after repair_design crashed the
-# router (signal 11) on this design.
-repair_design
+# router (signal 11) on this design. Slew and capacitance keep a margin,
+# because extraction found 74 pins over the slew limit where the global
+# route's estimate found none.
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes -skip_last_gasp
 

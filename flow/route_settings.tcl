@@ -41,6 +41,9 @@ set fab_repeater_pitch 75.0
 # leaf balancing, with the delay of one balance buffer at SS in ps
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 22.0
+# A macro's clock arrives this much before the latest leaf, in ps, for its
+# 50 ps hold time.
+set macro_clock_lead 11.0
 
 # timing repair, margins in ps
 # Setup repair works on the worst endpoints only, with a bound on its
@@ -48,25 +51,17 @@ set balance_step 22.0
 # endpoints after the tree it ran for 20 minutes without a logged step, on
 # paths that the RTL must shorten.
 set hold_margin 15
-set grt_hold_margin 5
+# Extraction moved the hold banks' macro clocks 25 ps against their
+# launching leaves from the global route's estimate in the third routed run.
+set grt_hold_margin 10
+set grt_slew_margin 20
+set grt_cap_margin 20
 set repair_tns_percent 0
 set repair_max_passes 50
 
 # routing
 set congestion_iterations 30
 set antenna_iterations 3
-
-# eco, margins in ps and percent
-# New and changed nets are timed on global-route estimates until the block
-# is extracted again, so the repair keeps a few ps in hand.
-set eco_setup_margin 5
-set eco_hold_margin 5
-set eco_slew_margin 10
-set eco_setup_moves sizedown,sizeup,swap
-set eco_route_attempts 3
-# Every signal wire is removed and routed again from the kept guides, because
-# the incremental route of 590 nets stayed at 24 markers for seven passes.
-set eco_detailed_route full
 
 # finishing
 # Each threshold's implant is filled with its own cells.

@@ -130,6 +130,39 @@ proc attach_scan_out {name net} {
   }
 }
 
+# A later synchronizer stage takes its D pin from an earlier stage, at most
+# through inverters and buffers. The crossing check follows a synchronizer
+# to its last stage, so a chain that ends on any stage fails it.
+proc synchronizer_stage {flop domain {depth 0}} {
+  global flop_domain
+  if {[samples_other_domain $flop $domain]} {
+    return 1
+  }
+  if {$depth >= 3} {
+    return 0
+  }
+  set net [[$flop findITerm D] getNet]
+  for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[dict exists $flop_domain [$driver getName]]} {
+      return [synchronizer_stage $driver $domain [expr {$depth + 1}]]
+    }
+    if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # scan flops by domain
 set flop_domain [dict create]
 foreach inst [$block getInsts] {
@@ -174,9 +207,9 @@ foreach domain {core_clk io_clk fab_clk} {
       set turn [expr {!$turn}]
     }
 
-    # a chain ends on a flop that is no synchronizer's first stage
+    # a chain ends on a flop that is no synchronizer stage
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [samples_other_domain [$block findInst [lindex $order $last]] $domain]} {
+    while {$last > 0 && [synchronizer_stage [$block findInst [lindex $order $last]] $domain]} {
       incr last -1
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]

@@ -1,0 +1,11 @@
+# eco, margins in ps and percent
+# New and changed nets are timed on global-route estimates until the block
+# is extracted again, so the repair keeps a few ps in hand.
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_slew_margin 10
+set eco_setup_moves sizedown,sizeup,swap
+set eco_route_attempts 3
+# Every signal wire is removed and routed again from the kept guides, because
+# the incremental route of 590 nets stayed at 24 markers for seven passes.
+set eco_detailed_route full
