@@ -95,7 +95,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed $name]} {
     incr added
-  } elseif {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[catch {[$inst getMaster] getName} master]} {
+    puts "eco: DIAG $name: $master\n$::errorInfo"
+    continue
+  }
+  if {[lindex [dict get $routed $name] 0] ne $master} {
     incr resized
   }
 }

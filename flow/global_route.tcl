@@ -43,44 +43,7 @@ if {$failed} {
   error $message
 }
 estimate_parasitics -global_routing
-report_clock_tree $reports/grt_clock_before_balance.rpt
-
-# leaf balancing on global-route parasitics
-# The clock stage balances on placement estimates, which in the third routed
-# run put the hold region's leaves up to 40 ps early and the south leaves up
-# to 15 ps late against extraction. The global route's estimate followed the
-# extracted leaf means within 5.5 ps (standard deviation), so the leaves are
-# balanced again here. Each leaf takes the nearest whole number of balance
-# steps to the latest leaf of its clock, and a macro's leaf arrives
-# macro_clock_lead earlier, for the macros' 50 ps hold time. The design is
-# then routed again in full, as after the repairs below.
-set balance_count(grt_balance) 0
-dict for {clock means} [leaf_means] {
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  dict for {leaf mean} $means {
-    set lead [expr {$target - $mean}]
-    if {[string match macro_leaf_* $leaf]} {
-      set lead [expr {$lead - $macro_clock_lead}]
-    }
-    set count [expr {int(round($lead / $balance_step))}]
-    set inst [$block findInst $leaf]
-    if {$count > 0 && [drives_registers_only $inst]} {
-      add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
-        $count grt_balance
-    }
-  }
-  puts [format "grt balance %s: %d leaves, latest %.1f ps" $clock [dict size $means] $target]
-}
-puts "grt balance buffers: $balance_count(grt_balance)"
-detailed_placement
-global_connect
-grt::clear_route_guides
-global_route -congestion_iterations $congestion_iterations -verbose -allow_congestion \
-  -congestion_report_file $reports/grt_congestion_balance.rpt
-report_overflow $reports/grt_congestion_balance.rpt $reports/grt_overflow.rpt
-estimate_parasitics -global_routing
 report_slack $reports/grt_timing_before_repair.rpt
-report_clock_tree $reports/grt_clock_balanced.rpt
 
 # repair on global route parasitics
 # The cells move once for all repairs, and the design is then routed again
@@ -123,6 +86,61 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_hold.rpt
 report_overflow $reports/grt_congestion_hold.rpt $reports/grt_overflow.rpt
+global_connect
+
+# leaf balancing on global-route parasitics
+# The clock stage balances on placement estimates. In the third routed run
+# these put the hold region's leaves up to 40 ps early against extraction,
+# where a wire over the hold banks and the repair buffers on the region's
+# trunk came out slower, and the south leaves up to 15 ps late. The global
+# route's estimate followed the extracted leaf means within 5.5 ps (standard
+# deviation), and extraction added about 12 ps to the latest leaf. Each leaf
+# therefore takes the nearest whole number of balance steps to the latest
+# leaf of its clock, but to no later than balance_ceiling, and a macro's
+# leaf arrives macro_clock_lead earlier, for the macros' 50 ps hold time.
+set balance_ceiling 332.0
+estimate_parasitics -global_routing
+report_clock_tree $reports/grt_clock_before_balance.rpt
+set balance_count(grt_balance) 0
+dict for {clock means} [leaf_means] {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set target [expr {min($latest, $balance_ceiling)}]
+  dict for {leaf mean} $means {
+    set lead [expr {$target - $mean}]
+    if {[string match macro_leaf_* $leaf]} {
+      set lead [expr {$lead - $macro_clock_lead}]
+    }
+    set count [expr {int(round($lead / $balance_step))}]
+    set inst [$block findInst $leaf]
+    if {$count > 0 && [drives_registers_only $inst]} {
+      add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
+        $count grt_balance
+    }
+  }
+  puts [format "grt balance %s: %d leaves, latest %.1f ps, target %.1f ps" $clock [dict size $means] $latest $target]
+}
+puts "grt balance buffers: $balance_count(grt_balance)"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_balance.rpt
+report_overflow $reports/grt_congestion_balance.rpt $reports/grt_overflow.rpt
+global_connect
+
+# setup and hold again, for the arrivals that balancing moved
+estimate_parasitics -global_routing
+report_clock_tree $reports/grt_clock_balanced.rpt
+report_slack $reports/grt_timing_balanced.rpt
+repair_timing -setup -repair_tns 100 -max_passes $repair_max_passes -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_balance_setup.rpt
+report_overflow $reports/grt_congestion_balance_setup.rpt $reports/grt_overflow.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $grt_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_balance_hold.rpt
+report_overflow $reports/grt_congestion_balance_hold.rpt $reports/grt_overflow.rpt
 global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
