@@ -140,8 +140,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 
 route: $(BUILD)/route.odb
 
-# the last timing repair on the routed block, from extracted parasitics
-# (run on its own, see the fill stage below)
+# the last repair on the routed block, from extracted parasitics
 $(STAMPS)/eco.md5: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/eco_settings.tcl flow/eco.tcl,)
 
@@ -152,14 +151,12 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.md5
 eco: $(BUILD)/eco.odb
 
 # fill, then the GDS merged with the platform's cell layouts
-# The ECO stage is not in this chain yet: its detailed route did not reach
-# a clean block in its last run.
-$(STAMPS)/final.md5: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(ROUTE_TCL) flow/final.tcl,)
+$(STAMPS)/final.md5: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(ROUTE_TCL) flow/final.tcl,)
 
 $(BUILD)/final.odb: $(STAMPS)/final.md5
 	@mkdir -p $(BUILD)/gds
-	INPUT_DB=$(BUILD)/route.odb OUTPUT_DB=$@ DEF_FILE=$(BUILD)/gds/ocb.def REPORTS_DIR=$(REPORTS) \
+	INPUT_DB=$(BUILD)/eco.odb OUTPUT_DB=$@ DEF_FILE=$(BUILD)/gds/ocb.def REPORTS_DIR=$(REPORTS) \
 		$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, so the copy

@@ -81,7 +81,8 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 report_overflow $reports/eco_congestion_design.rpt $reports/eco_overflow.rpt
 
 # On a routed block repair_timing always works from global routes, so setup
-# is repaired by sizing and pin swaps only, which need no route tree.
+# is repaired by sizing, threshold swaps and pin swaps only, which need no
+# route tree.
 global_route -start_incremental -allow_congestion
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -sequence $eco_setup_moves -verbose
 legalize_changed_cells
@@ -97,11 +98,7 @@ foreach inst [$block getInsts] {
     incr added
     continue
   }
-  if {[catch {[$inst getMaster] getName} master]} {
-    puts "eco: DIAG $name: $master\n$::errorInfo"
-    continue
-  }
-  if {[lindex [dict get $routed $name] 0] ne $master} {
+  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
   }
 }

@@ -3,9 +3,13 @@
 # is extracted again, so the repair keeps a few ps in hand.
 set eco_setup_margin 5
 set eco_hold_margin 5
-set eco_slew_margin 10
-set eco_setup_moves sizedown,sizeup,swap
+# A margin of 10% left five pins of one rerouted net in the release unit
+# over the slew limit in the first full ECO run.
+set eco_slew_margin 25
+set eco_setup_moves sizedown,sizeup,swap,vt_swap
 set eco_route_attempts 3
 # Every signal wire is removed and routed again from the kept guides, because
 # the incremental route of 590 nets stayed at 24 markers for seven passes.
+# The full route of 128,160 nets took 47 minutes on six threads and ended
+# with one marker, the one that the route stage had left.
 set eco_detailed_route full
