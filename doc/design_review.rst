@@ -291,3 +291,29 @@ it. Bench runs are named by their ``+test=`` argument.
      - Register arrays are mapped to flops before the coarse synthesis
        passes.
      - sign-off ``rtl`` on the synthesized, floorplan and placed netlists
+   * - R31
+     - The clock stage balanced the leaves on placement estimates. In the
+       third routed run extraction put the hold region's leaves up to 40 ps
+       later than that estimate, from a long wire over the hold banks and
+       the repair buffers on the region's trunk, and the south leaves up to
+       15 ps earlier, so that core_clk skew reached 102.2 ps at SS against
+       80 ps, and the hold banks' macros missed hold at FF by 19.6 ps.
+     - high
+     - The leaves are balanced again after the repairs of the global-route
+       stage, on the global route's estimate, to no later than 332 ps.
+     - trunk report and sign-off ``slack`` on the next routed run
+   * - R32
+     - The stitch kept chain ends off synchronizers' first stages only, and
+       chain 9 ended on the second stage of an inbound FIFO pointer
+       synchronizer, which ``crossings`` fails.
+     - medium
+     - A chain ends on no flop that is a synchronizer stage, which the
+       stitch finds through the D pins of later stages.
+     - sign-off ``crossings`` on the next routed run
+   * - R33
+     - The ECO stage's incremental detailed route of 590 nets stayed at 24
+       markers, and left the routed block's slew and hold misses in place.
+     - medium
+     - The stage routes every signal net again from the kept guides, and is
+       the last stage before fill.
+     - runs/eco_stage.rst (fourth attempt: one marker, the route stage's own)

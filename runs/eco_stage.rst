@@ -1,5 +1,5 @@
-ECO stage on the routed block (not converged)
-=============================================
+ECO stage on the routed block
+=============================
 
 ``flow/eco.tcl`` was run by hand on a copy of the first routed run's
 database (``route.odb`` and its ``route.spef``, 0 router markers) with the
@@ -231,3 +231,66 @@ runs at four threads compared by the checksum of the written DEF) were not
 measured. The stage keeps ``check_antennas`` alone after the route, so a
 full route that leaves an antenna violation is reported and not repaired,
 unlike in the route stage.
+
+Fourth attempt: full route on the third routed database
+-------------------------------------------------------
+
+The stage was run by hand, on six threads, on a copy of the third routed
+run's database (commit 4134987, ``route.odb`` and ``route.spef``, one
+router marker), with ``eco_detailed_route`` at ``full`` (commit a5ab2f5).
+The repair inserted 109 slew buffers and 181 hold buffers and resized 30
+cells, and both incremental global routes ended without overflow::
+
+   [INFO RSZ-0034] Found 103 slew violations.
+   [INFO RSZ-0038] Inserted 109 buffers in 102 nets.
+   [INFO RSZ-0032] Inserted 181 hold buffers.
+   eco: 290 cells added, 30 resized, 0 removed, 583 nets to route
+   eco: wires of 128160 nets removed for a full detailed route, 0 of them without guides
+
+The full detailed route started at 26,534 markers in its first pass and
+ended with one, after 46 minutes 30 seconds of routing at a peak of 22.7 GB::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M2
+   Metal Spacing        1
+
+The marker is the route stage's own: an M2 wire of ``inbound_read_data[140]``
+ends 13 nm outside the west edge of the log header macro (x = 239.436 um),
+whose M2 obstruction covers the whole macro. The net runs from
+(260.5, 29.4) to (239.9, 58.9) um around the macro's south-west corner.
+Neither route moved it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed block (route stage's extraction)
+     - After the ECO (the stage's own extraction)
+   * - Setup WNS, core_clk, SS
+     - -4.3 ps (4 endpoints)
+     - -5.2 ps (4 endpoints)
+   * - Hold WNS, core_clk, FF
+     - -19.6 ps (85 endpoints)
+     - +2.0 ps
+   * - Hold WNS, io_clk, FF
+     - -5.6 ps (1 endpoint)
+     - +5.8 ps
+   * - Slew misses, Liberty's 320 ps
+     - 74 pins
+     - 5 pins of one net in ``u_release`` (worst 358 ps)
+   * - core_clk at SS, min / max, skew
+     - 242.3 / 344.5 ps, 102.2 ps
+     - 241.7 / 345.3 ps, 103.6 ps
+   * - Router markers
+     - 1
+     - 1
+   * - Cells
+     - as routed
+     - 290 added, 30 resized
+
+The stage is now the last one before fill, so ``make final`` reads
+``eco.odb``. The four setup misses start at ``u_ingress/open_epoch[0]`` and
+end at the hold bank staging registers, where the capture clock is 52 ps
+earlier than the launch clock; they belong with the skew. The repeatability
+of the stage at a pinned thread count was not measured in this attempt. The
+sign-off command has not yet read a block that passed through this stage.
