@@ -216,10 +216,11 @@ views: $(VIEWS)/ocb.gds $(VIEWS)/ocb.lef $(VIEWS)/ocb.v $(VIEWS)/ocb_slow.lib $(
 # The whole flow, then the sign-off command and the project's own checks.
 # Both run even when the first fails, so that one run shows every miss.
 SIGNOFF_CONFIG ?= signoff/ocb.toml
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= own-checks
 signoff: final views
 	@failed=0; \
-	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) || failed=1; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
