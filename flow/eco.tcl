@@ -75,6 +75,32 @@ proc legalize_changed_cells {} {
 # routed nets around any overflowing edge.
 file delete $reports/eco_overflow.rpt
 global_route -start_incremental -allow_congestion
+
+# clock leaves
+# Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose
+# sinks see more than eco_clock_slew at SS takes the next larger buffer.
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set upsized [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $eco_clock_slew} continue
+  set driver "NULL"
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
+  set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+    puts "eco: clock pin [get_full_name $pin] at $slew ps, driver [$driver getName] not upsized"
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+  dict set upsized [$driver getName] $slew
+}
+puts "eco: [dict size $upsized] clock leaf buffers upsized"
+
 repair_design -slew_margin $eco_slew_margin -verbose
 legalize_changed_cells
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/eco_congestion_design.rpt

@@ -6,6 +6,10 @@ set eco_hold_margin 5
 # A margin of 10% left five pins of one rerouted net in the release unit
 # over the slew limit in the first full ECO run.
 set eco_slew_margin 25
+# Clock pin slew at SS, in ps, above which a leaf buffer is upsized. On this
+# tree the TT slew of a clock pin was 0.93 of its SS slew, so 60 ps at SS
+# keeps the pin under sign-off's 60 ps at TT with a margin.
+set eco_clock_slew 60.0
 set eco_setup_moves sizedown,sizeup,swap,vt_swap
 set eco_route_attempts 3
 # Every signal wire is removed and routed again from the kept guides, because
