@@ -38,7 +38,7 @@ FLOW_TCL := flow/settings.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place ci-place cts grt balance route eco final views signoff model check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place ci-place cts grt route eco final views signoff model check-floorplan clean FORCE
 all: place
 
 # synthesis
@@ -130,23 +130,12 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.md5
 
 grt: $(BUILD)/grt.odb
 
-# clock leaves balanced a buffer at a time on the global route, then setup
-# and hold repaired again
-$(STAMPS)/balance.md5: $(BUILD)/grt.odb FORCE
-	$(call stamp,$(BUILD)/grt.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/clock_balance_stage.tcl,)
-
-$(BUILD)/balance.odb: $(STAMPS)/balance.md5
-	INPUT_DB=$(BUILD)/grt.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
-		$(OPENROAD) -log $(BUILD)/balance.log flow/clock_balance_stage.tcl
-
-balance: $(BUILD)/balance.odb
-
 # detailed route
-$(STAMPS)/route.md5: $(BUILD)/balance.odb FORCE
-	$(call stamp,$(BUILD)/balance.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/route.tcl,)
+$(STAMPS)/route.md5: $(BUILD)/grt.odb FORCE
+	$(call stamp,$(BUILD)/grt.odb $(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/route.tcl,)
 
 $(BUILD)/route.odb: $(STAMPS)/route.md5
-	INPUT_DB=$(BUILD)/balance.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
+	INPUT_DB=$(BUILD)/grt.odb SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) \
 		$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
 route: $(BUILD)/route.odb

@@ -58,7 +58,7 @@ block is not signed off.
 |---|---|
 | `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ocb/` |
-| `make cts`, `make grt`, `make balance`, `make route`, `make eco`, `make final` | clock trunk, global route, leaf balancing on the global route, detailed route, the last repair on the routed block, fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route, the last repair on the routed block, fill and GDS |
 | `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes |
 | `make signoff` | the whole flow, then `signoff run signoff/ocb.toml` and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares; `make own-checks-selftest` runs each on a broken input |
