@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/eco_settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(INPUT_DB)
 source [file dirname [info script]]/common.tcl
 source $platform_dir/setRC.tcl
@@ -74,7 +75,72 @@ proc legalize_changed_cells {} {
 # the global route stage, because otherwise the router also rips up the
 # routed nets around any overflowing edge.
 file delete $reports/eco_overflow.rpt
+legalize_changed_cells
 global_route -start_incremental -allow_congestion
+
+# leaf balancing on extracted parasitics
+# Balancing on the global route's estimate still left a few leaves of each
+# clock well apart from the rest, from within-leaf wires and layer changes
+# that only detailed routing shows. A leaf whose mean arrival at SS lies more
+# than eco_balance_window from the median leaf of its clock is moved towards
+# it by whole balance buffers: added in front of an early leaf, and taken
+# away in front of a late one where the clock stage put them. Macros keep
+# their lead of macro_clock_lead.
+proc balance_buffer_before {leaf} {
+  set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set net [$input getNet]
+  if {[llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *balance_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc remove_balance_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+set balance_count(eco_balance) 0
+set balance_removed 0
+dict for {clock means} [leaf_means] {
+  set sorted [lsort -real [dict values $means]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  dict for {leaf mean} $means {
+    set offset [expr {$mean - $median}]
+    if {[string match macro_leaf_* $leaf]} {
+      set offset [expr {$offset + $macro_clock_lead}]
+    }
+    if {abs($offset) <= $eco_balance_window} continue
+    set inst [$block findInst $leaf]
+    set count [expr {max(1, int(round(abs($offset) / $eco_balance_step)))}]
+    if {$offset < 0 && [drives_registers_only $inst]} {
+      add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
+        $count eco_balance
+    } elseif {$offset > 0} {
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [balance_buffer_before $inst]
+        if {$buffer eq ""} break
+        remove_balance_buffer $buffer
+        incr balance_removed
+      }
+    }
+  }
+  puts [format "eco balance %s: median leaf %.1f ps, leaves %.1f to %.1f ps" $clock $median \
+    [lindex $sorted 0] [lindex $sorted end]]
+}
+puts "eco balance: $balance_count(eco_balance) buffers added, $balance_removed removed"
 
 # clock leaves
 # Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose

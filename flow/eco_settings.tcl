@@ -10,6 +10,11 @@ set eco_slew_margin 25
 # tree the TT slew of a clock pin was 0.93 of its SS slew, so 60 ps at SS
 # keeps the pin under sign-off's 60 ps at TT with a margin.
 set eco_clock_slew 60.0
+# Leaves further than the window from their clock's median leaf, in ps, are
+# moved by balance buffers, each worth about the step at SS on extracted
+# wires.
+set eco_balance_window 18.0
+set eco_balance_step 25.0
 set eco_setup_moves sizedown,sizeup,swap,vt_swap
 set eco_route_attempts 3
 # Every signal wire is removed and routed again from the kept guides, because
