@@ -735,6 +735,19 @@ arrival of the first routed run's extracted tree within 0.1 ps (M5 was 7 ps
 early and the platform's default 27 ps late). Every clock cell is SLVT,
 because the LVT tree missed the insertion limit by 80 ps at SS.
 
+The placement estimate is right on average but not leaf by leaf. In the
+third routed run extraction put the hold region's leaves up to 40 ps later,
+from a 150 µm wire over the hold banks and a repair buffer on the region's
+trunk, and the south leaves up to 15 ps earlier. The leaves are therefore
+balanced twice more. At the end of the global-route stage every leaf takes
+the nearest whole number of balance buffers to the latest leaf of its clock,
+to no later than 332 ps, on the global route's estimate, which followed the
+extracted leaf means within 5.5 ps. In the ECO stage, on the routed block's
+own extraction, a leaf more than 18 ps from its clock's median leaf gains a
+buffer or loses one that the clock stage put in front of it, about 25 ps a
+buffer at SS. In both passes a macro's leaf is aimed 11 ps before the
+others, for the macros' 50 ps hold time.
+
 The crossing trunks run in the centre column, where global routing gives
 up M5 inside the band, but the router still takes M5 for most of their
 length (66 of 76 µm for release in the first routed run). The column is free
