@@ -112,8 +112,14 @@ proc remove_balance_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
+# The moves are planned first and made together, insertions before
+# removals, because the resizer's parasitics stop (EST-0104) once a net
+# that it estimates has been changed behind it. Placement estimates and the
+# route stage's extraction are then read again.
 set balance_count(eco_balance) 0
 set balance_removed 0
+set insertions {}
+set removals {}
 dict for {clock means} [leaf_means] {
   set sorted [lsort -real [dict values $means]]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -126,21 +132,31 @@ dict for {clock means} [leaf_means] {
     set inst [$block findInst $leaf]
     set count [expr {max(1, int(round(abs($offset) / $eco_balance_step)))}]
     if {$offset < 0 && [drives_registers_only $inst]} {
-      add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
-        $count eco_balance
+      lappend insertions $inst $count
     } elseif {$offset > 0} {
-      for {set index 0} {$index < $count} {incr index} {
-        set buffer [balance_buffer_before $inst]
-        if {$buffer eq ""} break
-        remove_balance_buffer $buffer
-        incr balance_removed
-      }
+      lappend removals $inst $count
     }
   }
   puts [format "eco balance %s: median leaf %.1f ps, leaves %.1f to %.1f ps" $clock $median \
     [lindex $sorted 0] [lindex $sorted end]]
 }
+foreach {inst count} $insertions {
+  add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
+    $count eco_balance
+}
+foreach {inst count} $removals {
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [balance_buffer_before $inst]
+    if {$buffer eq ""} break
+    remove_balance_buffer $buffer
+    incr balance_removed
+  }
+}
 puts "eco balance: $balance_count(eco_balance) buffers added, $balance_removed removed"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
+}
 
 # clock leaves
 # Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose
