@@ -78,6 +78,30 @@ file delete $reports/eco_overflow.rpt
 legalize_changed_cells
 global_route -start_incremental -allow_congestion
 
+# clock leaves
+# Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose
+# sinks see more than eco_clock_slew at SS takes the next larger buffer,
+# together with the balancing moves below.
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set upsized [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $eco_clock_slew} continue
+  set driver "NULL"
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
+  set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+    puts "eco: clock pin [get_full_name $pin] at $slew ps, driver [$driver getName] not upsized"
+    continue
+  }
+  dict set upsized [$driver getName] [lindex $leaf_sizes [expr {$size + 1}]]
+}
+
 # leaf balancing on extracted parasitics
 # Balancing on the global route's estimate still left a few leaves of each
 # clock well apart from the rest, from within-leaf wires and layer changes
@@ -113,9 +137,9 @@ proc remove_balance_buffer {buffer} {
 }
 
 # The moves are planned first and made together, insertions before
-# removals, because the resizer's parasitics stop (EST-0104) once a net
-# that it estimates has been changed behind it. Placement estimates and the
-# route stage's extraction are then read again.
+# removals and resizes, because the resizer's parasitics stop (EST-0104)
+# once a net that it estimates has been changed behind it. Placement
+# estimates and the route stage's extraction are then read again.
 set balance_count(eco_balance) 0
 set balance_removed 0
 set insertions {}
@@ -153,35 +177,14 @@ foreach {inst count} $removals {
   }
 }
 puts "eco balance: $balance_count(eco_balance) buffers added, $balance_removed removed"
+dict for {name master} $upsized {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+puts "eco: [dict size $upsized] clock leaf buffers upsized"
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
 }
-
-# clock leaves
-# Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose
-# sinks see more than eco_clock_slew at SS takes the next larger buffer.
-set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set upsized [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew <= $eco_clock_slew} continue
-  set driver "NULL"
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
-  set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
-  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
-    puts "eco: clock pin [get_full_name $pin] at $slew ps, driver [$driver getName] not upsized"
-    continue
-  }
-  $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
-  dict set upsized [$driver getName] $slew
-}
-puts "eco: [dict size $upsized] clock leaf buffers upsized"
 
 repair_design -slew_margin $eco_slew_margin -verbose
 legalize_changed_cells
