@@ -105,10 +105,18 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 tracks, 0 in the band
      - 1 router marker (M2 spacing), signoff drc passed
      - 125,787 cells, 58.9% with macros
+   * - Fourth routed run, clean checkout built in steps up to commit 509707b
+     - GDS, ECO stage, full sign-off run
+     - core_clk -3.7, io_clk +165.7, fab_clk +56.6
+     - core_clk -0.07, others 0
+     - core_clk -2.5 (FF), io_clk +5.4, fab_clk +11.3
+     - 0 tracks, 0 in the band
+     - 0 router markers, signoff drc passed
+     - 134,528 cells with taps and ties, 16,370 µm² of cells, 59% with macros
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run and Third routed run. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run and Fourth routed run. Routed figures come from the flow's own extraction.

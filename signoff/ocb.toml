@@ -87,6 +87,27 @@ reason = "synchronized core_rst and io_rst, each carried into the other domain a
 [power]
 workload = "test=workload"
 
+# hand-off views, committed by make views-release from the signed-off block
+[[rebuilt]]
+committed = "views/ocb.lef"
+built = "build/ocb/views/ocb.lef"
+
+[[rebuilt]]
+committed = "views/ocb_slow.lib"
+built = "build/ocb/views/ocb_slow.lib"
+
+[[rebuilt]]
+committed = "views/ocb_fast.lib"
+built = "build/ocb/views/ocb_fast.lib"
+
+[[rebuilt]]
+committed = "views/ocb_func.sdc"
+built = "build/ocb/views/ocb_func.sdc"
+
+[[rebuilt]]
+committed = "views/ocb_shift.sdc"
+built = "build/ocb/views/ocb_shift.sdc"
+
 # faults of the project's own checks
 # Each build damages the copy's database in place. The commands run make
 # with -o on that database, so that the copy's make does not remake it from
