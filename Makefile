@@ -38,7 +38,7 @@ FLOW_TCL := flow/settings.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place ci-place cts grt route eco final views signoff model check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place ci-place cts grt route eco final views picture signoff model check-floorplan clean FORCE
 all: place
 
 # synthesis
@@ -212,6 +212,12 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 
 views: $(VIEWS)/ocb.gds $(VIEWS)/ocb.lef $(VIEWS)/ocb.v $(VIEWS)/ocb_slow.lib $(VIEWS)/ocb_fast.lib \
 	$(VIEWS)/ocb_slow.spef $(VIEWS)/ocb_fast.spef $(VIEWS)/ocb_func.sdc $(VIEWS)/ocb_shift.sdc
+
+# picture of the routed block's wires on M2 to M9, for the README
+$(BUILD)/route.png: $(VIEWS)/ocb.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 900
+
+picture: $(BUILD)/route.png
 
 # The whole flow, then the sign-off command and the project's own checks.
 # Both run even when the first fails, so that one run shows every miss.

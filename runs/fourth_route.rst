@@ -158,3 +158,39 @@ bank staging registers, as in the third run, and the hold miss from
 5 ps of margin on its estimates, which the balancing moves used up: a
 second round of the stage on its own database would take another full
 detailed route, about 45 minutes on twelve threads.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/ocb.toml --record`` on the fourth block::
+
+   SIGNOFF FAIL ocb (not signed off): 23 passed; failed: crossings, routing,
+   clocks, electrical, faults, record; open: slack
+
+Each of the six failed checks failed only on its pending row, which nothing
+fails any more, and the rows are removed. The block is open on slack alone::
+
+   fail setup/func/SS: -0.003733 ns, u_ingress/open_epoch[0]$_DFF_P_/QN to
+     u_hold_bank1/staging_data[31]$_DFFE_PP_/D; 50 of 35256 endpoints miss
+   fail hold/func/FF: -0.002537 ns, gate_rst$_DFF_P_/QN to
+     u_replay_log/staging_data[145]$_DFFE_PP_/SI; 1 of 35234 endpoints miss
+
+Clock slew at TT is 36.2 ps at worst (9 pins over 60 ps in the third run),
+the worst signal slew 0.265 ns at SS, the static drop 2.60% on VDD and
+2.68% on VSS, the power 136.3 mW, and DRC and LVS pass with no router
+marker. The trunk report (``make check-clock-report``, slow corner, func)::
+
+   clock     region     sinks      min      max    skew    slew
+   core_clk  ingress     4403    300.0    329.2    29.2    31.0
+   core_clk  hold        1048    295.1    328.9    33.8    26.8
+   core_clk  release     4162    298.0    328.4    30.4    34.7
+   core_clk  log         1777    292.1    319.7    27.6    35.4
+   core_clk  ungated      534    300.9    322.9    22.0    30.1
+   core_clk  all        11924    292.1    329.2    37.1    35.4
+   io_clk    all         4136    193.9    235.3    41.4    41.0
+   fab_clk   all         1088    318.3    325.3     7.0    23.5
+
+At the fast corner core_clk spans 189.3 to 225.5 ps (36.2 ps), io_clk 129.9
+to 156.4 ps and fab_clk 205.8 to 234.4 ps, and the shift mode gives the same
+figures. The gates stand 2.1 to 4.8 µm from the core_clk pin, with their
+clock at 17.4 ps. The scan shift through all 16 chains passes.
