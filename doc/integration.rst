@@ -45,8 +45,8 @@ The specification's limit on the insertion delay is 350 ps at every sink. The
 chip's clock tree balances against the insertion delays below, which the
 Liberty views also carry on each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``). They are measured from the clock pin to the
-registers' clock pins with extracted parasitics, and are filled in from the
-final routed run.
+registers' clock pins with extracted parasitics of the fourth routed run,
+with the constraints' 5% late derate.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -57,20 +57,20 @@ final routed run.
      - Minimum at FF
      - Maximum at FF
    * - ``core_clk``
-     - to come from the final run
-     - to come from the final run
-     - to come from the final run
-     - to come from the final run
+     - 292.1
+     - 329.2
+     - 189.3
+     - 225.5
    * - ``io_clk``
-     - to come from the final run
-     - to come from the final run
-     - to come from the final run
-     - to come from the final run
+     - 193.9
+     - 235.3
+     - 129.9
+     - 156.4
    * - ``fab_clk``
-     - to come from the final run
-     - to come from the final run
-     - to come from the final run
-     - to come from the final run
+     - 318.3
+     - 325.3
+     - 205.8
+     - 234.4
 
 Resets
 ------
@@ -665,8 +665,8 @@ pairs, VSS to the west of VDD.
      - x 12.28 µm
    * - Straps
      - 14 VDD, 14 VSS
-   * - Share of the chip's static drop budget taken inside the block
-     - to come with the final run
+   * - Static drop inside the block, fourth routed run
+     - VDD 2.60%, VSS 2.68% of 0.7 V, at 136.3 mW (estimate)
 
 The power taken for the block's drop is 43 mW for the macros (estimates) and
 an allowance of 40 mW for the logic, 83 mW in all, until the workload run gives
