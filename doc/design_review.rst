@@ -300,8 +300,11 @@ it. Bench runs are named by their ``+test=`` argument.
        80 ps, and the hold banks' macros missed hold at FF by 19.6 ps.
      - high
      - The leaves are balanced again after the repairs of the global-route
-       stage, on the global route's estimate, to no later than 332 ps.
-     - trunk report and sign-off ``slack`` on the next routed run
+       stage, on the global route's estimate, to no later than 332 ps, and
+       the outlying leaves once more in the ECO stage on the routed block's
+       extraction.
+     - trunk report of the fourth routed run: core_clk 292.1 to 329.2 ps,
+       37.1 ps of skew at SS and 36.2 ps at FF (runs/fourth_route.rst)
    * - R32
      - The stitch kept chain ends off synchronizers' first stages only, and
        chain 9 ended on the second stage of an inbound FIFO pointer
@@ -309,11 +312,12 @@ it. Bench runs are named by their ``+test=`` argument.
      - medium
      - A chain ends on no flop that is a synchronizer stage, which the
        stitch finds through the D pins of later stages.
-     - sign-off ``crossings`` on the next routed run
+     - sign-off ``crossings`` on the fourth routed run
    * - R33
      - The ECO stage's incremental detailed route of 590 nets stayed at 24
        markers, and left the routed block's slew and hold misses in place.
      - medium
      - The stage routes every signal net again from the kept guides, and is
        the last stage before fill.
-     - runs/eco_stage.rst (fourth attempt: one marker, the route stage's own)
+     - runs/eco_stage.rst (fourth attempt) and runs/fourth_route.rst (no
+       marker, clock slew at TT 36.2 ps)
