@@ -194,3 +194,18 @@ At the fast corner core_clk spans 189.3 to 225.5 ps (36.2 ps), io_clk 129.9
 to 156.4 ps and fab_clk 205.8 to 234.4 ps, and the shift mode gives the same
 figures. The gates stand 2.1 to 4.8 µm from the core_clk pin, with their
 clock at 17.4 ps. The scan shift through all 16 chains passes.
+
+The gated share is 95.5% (11,382 of 11,916 core_clk flops), the SLVT share
+18.8% (24,096 of 128,440 cells), and the four-state simulation passes. The
+model check fails: 17 of 7,198 arcs at SS and 105 at FF lie more than 1% or
+0.5 ps from the block's own analysis, up to 8.72 ps, all of them
+clock-to-output arcs of ports with long wires to their pins, where the
+model is early::
+
+   FAIL output dv_data[75] io_clk fall: model 203.88 ps, block 206.01 ps, 2.13 ps apart (limit 2.06)
+
+``make signoff`` from the ECO stage to the end of the own checks took
+1 hour 54 minutes on twelve threads.
+
+CI (``.ci/run``) on a clean clone of 509707b with an empty HOME, pinned to
+three cores while the ECO ran, passed in 32 minutes: "3 passed, 0 failed".

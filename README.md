@@ -16,10 +16,10 @@ in the Specification and the Interface documents under `doc/`.
 built from a clean clone with an empty build folder, in steps while the flow
 changed, up to commit 509707b (runs/fourth_route.rst). The sign-off run on
 that block misses setup by 3.7 ps at SS on 50 endpoints and hold by 2.5 ps
-at FF on one. Every other check of `signoff run`, and every project check
-that has finished, passes: clock insertion and skew, clock and signal slew,
+at FF on one, and the project's model check finds the Liberty models up to
+8.7 ps early on outputs with long port wires. Every other check passes: clock insertion and skew, clock and signal slew,
 crossings, routing, DRC, LVS, equivalence, the gate-level bench and the
-static drop. The two misses stand in `signoff/pending`.
+static drop. These misses stand in `signoff/pending`.
 
 RTL freeze: commit fedc75f. The outline is fixed there: die 298.134 by
 150.120 µm, core 295.974 by 147.96 µm (43,792 µm²). An RTL change after
@@ -46,7 +46,7 @@ Figures are from the fourth routed run unless a run is named.
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | 23 of 7,198 arcs a corner over, up to 8.98 ps (open), 95e0995 | `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | 17 of 7,198 arcs at SS and 105 at FF over, up to 8.72 ps, clock-to-output on long port wires (open) | `make check-model` |
 | Mutants and coverage | the specification's | pass: 90% of mutants, 80% in control logic, 99.9% of lines | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
