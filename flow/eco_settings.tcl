@@ -1,8 +1,11 @@
 # eco, margins in ps and percent
-# New and changed nets are timed on global-route estimates until the block
-# is extracted again, so the repair keeps a few ps in hand.
-set eco_setup_margin 5
-set eco_hold_margin 5
+# New and changed nets are timed on placement estimates until the block is
+# extracted again after its full detailed route. In the fourth routed run the
+# repair ended at +5.1 ps of setup on those estimates and the extracted block
+# read -3.7 ps, and hold moved from +5.0 to -2.5 ps, so the margins cover
+# about 9 ps with room to spare.
+set eco_setup_margin 15
+set eco_hold_margin 12
 # A margin of 10% left five pins of one rerouted net in the release unit
 # over the slew limit in the first full ECO run.
 set eco_slew_margin 25

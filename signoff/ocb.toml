@@ -149,3 +149,10 @@ build = "CHECK_DB=build/ocb/place.odb OUTPUT_DB=build/ocb/place.odb openroad -ex
 command = "make -o build/ocb/place.odb NUM_CORES=1 check-floorplan"
 says = "FAIL  u_replay_log/u_data_low/u_macro and u_replay_log/u_data_high/u_macro face their channel"
 needs = ["build/ocb/place.odb", "build/ocb/floorplan.odb"]
+
+[[fault]]
+name = "model_setup_shifted"
+build = "tclsh tests/cases/model_damage.tcl build/ocb/views/ocb_slow.lib build/ocb/views/ocb_slow.lib shift"
+command = "make -o build/ocb/views/ocb_slow.lib -o build/ocb/checks/model/reference_slow.txt NUM_CORES=1 check-model-slow"
+says = "FAIL setup ob_valid core_clk rise"
+needs = ["build/ocb/views/ocb_slow.lib", "build/ocb/checks/model/reference_slow.txt"]
