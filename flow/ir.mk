@@ -30,3 +30,13 @@ ir-estimate-selftest: $(PLACED_DB)
 	  echo "ir_estimate passed a grid fed through the fabric band alone"; exit 1; \
 	fi
 	grep '^FAIL static drop above' $(IR_SELFTEST)/grid.out
+
+# drop maps of the routed block from the sign-off command's static analysis,
+# at a full scale of the specification's 3% of 0.7 V
+SIGNOFF_IR ?= build/signoff/ocb/ir
+.PHONY: drop-maps
+drop-maps:
+	@mkdir -p $(BUILD)
+	@for net in VDD VSS; do \
+	  $(PYTHON_EXE) flow/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(BUILD)/drop_$$net.png $$net 0.7 0.021 || exit 1; \
+	done
