@@ -963,6 +963,17 @@ with ``fab_clk`` in the middle of the west pins. The densest group is the 90
 pins of ``ck_``, the reset, ``scan_en`` and the core chains in the 19.5 µm west
 of the centre, which use about 15% of the M7 tracks there.
 
+Every signal port has a buffer in the free site nearest its pin. The buffers
+are placed before global placement and stay fixed through it, and on the
+fifth run's placement no port cell stood more than 7.0 µm from its pin.
+The wire between pin and buffer is then short, so that the delay that the
+block's timing model gives for a port does not depend on the chip's load
+through that wire's resistance. With the buffers left to the placer, an
+output buffer stood up to 114 µm from its pin, and the model of that block
+was up to 8.7 ps early. The scan inputs are unloaded when the ports are
+buffered, so they get their buffers at the pins when the chains are
+stitched.
+
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
 

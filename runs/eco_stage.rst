@@ -294,3 +294,26 @@ end at the hold bank staging registers, where the capture clock is 52 ps
 earlier than the launch clock; they belong with the skew. The repeatability
 of the stage at a pinned thread count was not measured in this attempt. The
 sign-off command has not yet read a block that passed through this stage.
+
+Repeatability of the edits
+--------------------------
+
+The stage's edits were run twice side by side on the fourth run's routed
+database, each at four threads, with the margins of 15 ps for setup and
+12 ps for hold. Each run was a copy of ``flow/eco.tcl`` that stops where the
+full detailed route begins and writes every cell (name, master, location,
+orientation) and every net (wired or not, guide count) to a text file. Both
+files have the same checksum (``b5c7df58675c088fb644c08e55481e50``, 11.3 MB),
+and both logs end on the same lines::
+
+   eco balance: 22 buffers added, 14 removed
+   final |  0 |  87 |  0 |  0 |  2 | +0.0% |  16.314 | ... | u_hold_bank1/staging_data\[69\]$_DFFE_PP_/D
+   eco: 963 cells added, 117 resized, 14 removed, 2098 nets to route
+
+The edits took about 20 minutes each. The detailed route that follows them
+was not run twice, because two routes of this block do not fit in the
+machine's memory beside a flow run, so the repeatability of the routed
+result rests on the router's own determinism at a fixed thread count and
+is not shown here. With the wider margins the repair reached +16.3 ps of
+setup on its estimates, against +5.1 ps with 5 ps, at the cost of 135 hold
+buffers instead of 76.
