@@ -315,5 +315,7 @@ was not run twice, because two routes of this block do not fit in the
 machine's memory beside a flow run, so the repeatability of the routed
 result rests on the router's own determinism at a fixed thread count and
 is not shown here. With the wider margins the repair reached +16.3 ps of
-setup on its estimates, against +5.1 ps with 5 ps, at the cost of 135 hold
-buffers instead of 76.
+setup on its estimates, against +5.1 ps with 5 ps. Hold repair at 12 ps
+added 789 buffers (963 cells in all, less 152 from the slew repair and 22
+balance buffers), most of them on scan paths, against 76 at 5 ps. Its log
+counts only the last 135, because its buffer column restarts.
