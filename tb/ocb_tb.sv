@@ -647,6 +647,14 @@ module ocb_tb;
   always @(posedge dv_valid)
     dv_rise_time = $realtime;
 
+  // first beats of the blocks of one watched queue
+  int watch_queue = -1;
+  realtime watch_times[$];
+
+  always @(posedge io_clk)
+    if (io_rst_n && dv_valid === 1'b1 && dv_ready === 1'b1 && int'(dv_queue) == watch_queue && dv_data[47:32] == 16'd0)
+      watch_times.push_back($realtime);
+
   // waiting
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -1052,6 +1060,54 @@ module ocb_tb;
     drain();
   endtask
 
+  // All queues are paused while their one-beat packets are released and further packets are
+  // appended. A paused queue's cache fills with its head and successor, so a queue resumed
+  // alone is granted every second cycle from its first pick, and its blocks reach dv_ at most
+  // two core cycles and one io_clk period apart.
+  task automatic resume_one_by_one(bit [7:0] committed, int offset, int pause_position);
+    bit [31:0] all_queues;
+    realtime gap;
+    realtime limit;
+    int waited;
+    all_queues = (32'd1 << NUM_QUEUES) - 32'd1;
+    limit = 2.0 * core_period + io_period + 0.01;
+    for (int i = 0; i < 22 * NUM_QUEUES; i++)
+      send_write((i + offset) % NUM_QUEUES, committed + 8'd1, 1);
+    wait_ob_idle();
+    cycles(30);
+    commit(committed + 8'd1);
+    for (int i = 0; i < 48; i++) begin
+      send_write((i * 3 + offset) % NUM_QUEUES, committed + 8'd2, 1);
+      if (i == pause_position)
+        send_config(0, all_queues, committed);
+    end
+    wait_ob_idle();
+    cycles(200);
+
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      watch_times.delete();
+      watch_queue = queue;
+      send_config(0, all_queues & ~(32'd1 << queue), committed);
+      waited = 0;
+      while (watch_times.size() < 8 && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      watch_queue = -1;
+      if (watch_times.size() < 8)
+        fail($sformatf("queue %0d resumed alone after a pause sent %0d blocks in 300 cycles", queue, watch_times.size()));
+      for (int i = 1; i < watch_times.size(); i++) begin
+        gap = watch_times[i] - watch_times[i - 1];
+        if (gap > limit)
+          fail($sformatf("queue %0d resumed alone after a pause: blocks %0d and %0d left dv_ %0.2f ns apart, above %0.2f ns",
+                         queue, i - 1, i, gap, limit));
+      end
+    end
+    send_config(0, 32'd0, committed);
+    commit(committed + 8'd2);
+    drain();
+  endtask
+
   task automatic test_single_queue();
     int release_result;
     bit [7:0] epoch;
@@ -1110,6 +1166,12 @@ module ocb_tb;
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
       short_queue_flood(queue, epoch);
       epoch = epoch + 8'd1;
+    end
+
+    // the pause lands in a different cycle of the release in each round
+    for (int round = 0; round < 2 * NUM_QUEUES; round++) begin
+      resume_one_by_one(epoch, round % NUM_QUEUES, 8 + 2 * round);
+      epoch = epoch + 8'd2;
     end
   endtask
 
