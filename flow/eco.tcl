@@ -140,6 +140,29 @@ proc remove_balance_buffer {buffer} {
 # removals and resizes, because the resizer's parasitics stop (EST-0104)
 # once a net that it estimates has been changed behind it. Placement
 # estimates and the route stage's extraction are then read again.
+
+# A leaf whose latest sink lies above eco_insertion_ceiling also loses the
+# balance buffers that bring it under, and no leaf gains one that would take
+# its latest sink over.
+sta::worst_slack_cmd max
+set latest_sink [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set driver "NULL"
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} continue
+  dict for {clock corners} [sink_arrivals $pin] {
+    if {![dict exists $corners slow]} continue
+    set key [list $clock [$driver getName]]
+    if {![dict exists $latest_sink $key] || [dict get $corners slow] > [dict get $latest_sink $key]} {
+      dict set latest_sink $key [dict get $corners slow]
+    }
+  }
+}
+
 set balance_count(eco_balance) 0
 set balance_removed 0
 set insertions {}
@@ -152,13 +175,26 @@ dict for {clock means} [leaf_means] {
     if {[string match macro_leaf_* $leaf]} {
       set offset [expr {$offset + $macro_clock_lead}]
     }
-    if {abs($offset) <= $eco_balance_window} continue
+    set over [expr {[dict get $latest_sink [list $clock $leaf]] - $eco_insertion_ceiling}]
+    set count 0
+    if {abs($offset) > $eco_balance_window} {
+      set count [expr {max(1, int(round(abs($offset) / $eco_balance_step)))}]
+    }
     set inst [$block findInst $leaf]
-    set count [expr {max(1, int(round(abs($offset) / $eco_balance_step)))}]
-    if {$offset < 0 && [drives_registers_only $inst]} {
-      lappend insertions $inst $count
-    } elseif {$offset > 0} {
+    if {$offset < -$eco_balance_window && [drives_registers_only $inst]} {
+      set count [expr {min($count, int(floor(-$over / $eco_balance_step)))}]
+      if {$count > 0} {
+        lappend insertions $inst $count
+      }
+    } elseif {$offset > $eco_balance_window || $over > 0} {
+      if {$over > 0} {
+        set count [expr {max($count, int(ceil($over / $eco_balance_step)))}]
+      }
       lappend removals $inst $count
+      if {$over > 0} {
+        puts [format "eco balance %s: leaf %s latest sink %.1f ps, %d balance buffers to remove" $clock $leaf \
+          [expr {$over + $eco_insertion_ceiling}] $count]
+      }
     }
   }
   puts [format "eco balance %s: median leaf %.1f ps, leaves %.1f to %.1f ps" $clock $median \

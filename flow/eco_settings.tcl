@@ -18,6 +18,11 @@ set eco_clock_slew 60.0
 # wires.
 set eco_balance_window 18.0
 set eco_balance_step 25.0
+# Latest sink of any leaf at SS, in ps. In the fifth routed run the route
+# stage's extraction put nine hold region leaves 18 to 29 ps after the median
+# leaf and one log leaf's farthest sink 14 ps after its own mean, at up to
+# 352.5 ps against the specification's 350 ps.
+set eco_insertion_ceiling 340.0
 set eco_setup_moves sizedown,sizeup,swap,vt_swap
 set eco_route_attempts 3
 # Every signal wire is removed and routed again from the kept guides, because
