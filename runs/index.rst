@@ -113,10 +113,18 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 tracks, 0 in the band
      - 0 router markers, signoff drc passed
      - 134,528 cells with taps and ties, 16,370 µm² of cells, 59% with macros
+   * - Fifth routed run, clean checkout, e5d70d0 to the detailed route and 4a60c4c from the ECO on
+     - GDS, ECO stage, full sign-off run
+     - core_clk -0.9, io_clk +92.3, fab_clk +145.1
+     - core_clk -0.001, others 0
+     - core_clk -1.9 (FF), io_clk +10.5, fab_clk +12.2
+     - 0 tracks, 0 in the band
+     - 0 router markers, signoff drc passed
+     - 129,945 placed cells, 16,485 µm² of cells, 59.7% with macros
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run and Fourth routed run. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run and Fifth routed run. Routed figures come from the flow's own extraction.

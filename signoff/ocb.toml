@@ -153,6 +153,6 @@ needs = ["build/ocb/place.odb", "build/ocb/floorplan.odb"]
 [[fault]]
 name = "model_setup_shifted"
 build = "tclsh tests/cases/model_damage.tcl build/ocb/views/ocb_slow.lib build/ocb/views/ocb_slow.lib shift"
-command = "make -o build/ocb/views/ocb_slow.lib -o build/ocb/checks/model/reference_slow.txt NUM_CORES=1 check-model-slow"
+command = "make -o build/ocb/views/ocb_slow.lib NUM_CORES=1 check-model-slow"
 says = "FAIL setup ob_valid core_clk rise"
-needs = ["build/ocb/views/ocb_slow.lib", "build/ocb/checks/model/reference_slow.txt"]
+needs = ["build/ocb/views/ocb_slow.lib", "build/ocb/views/ocb_slow.spef", "build/ocb/final.odb"]

@@ -9,17 +9,26 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![routed block, fourth routed run, wires on M2 to M9](runs/route.png)
+![routed block, fifth routed run, wires on M2 to M9](runs/route.png)
 
-**Status: not signed off, open on slack alone.** The full design (8 queues,
-98,792 cells after synthesis, 134,528 cells routed with taps and ties) was
-built from a clean clone with an empty build folder, in steps while the flow
-changed, up to commit 509707b (runs/fourth_route.rst). The sign-off run on
-that block misses setup by 3.7 ps at SS on 50 endpoints and hold by 2.5 ps
-at FF on one, and the project's model check finds the Liberty models up to
-8.7 ps early on outputs with long port wires. Every other check passes: clock insertion and skew, clock and signal slew,
-crossings, routing, DRC, LVS, equivalence, the gate-level bench and the
-static drop. These misses stand in `signoff/pending`.
+**Status: not signed off.** The full design (8 queues, 98,792 cells after
+synthesis, 129,945 cells placed in a 59.7% utilized core) was built from a
+clean clone with an empty build folder by `make signoff` (runs/fifth_route.rst).
+The flow stages up to the detailed route ran at e5d70d0, and the ECO stage
+and everything after it at 4a60c4c, whose ECO adds an insertion ceiling.
+The stages before the ECO have the same inputs at both commits. Sign-off of
+that block is open on three small misses, which stand in `signoff/pending`:
+setup by 0.9 ps at SS on one endpoint, hold by 1.9 ps at FF on one scan hop,
+and the clock slew at TT on three pins of the core reset's synchronizer into
+io_clk (75.2 ps against 60 ps). Slack has been missed by three different
+ECO attempts by a few ps each, and stays listed with its best figure. Every
+other check of the command passes, among them clock insertion and skew,
+signal slew, crossings, routing, DRC, LVS, equivalence, the gate-level bench
+and the static drop. In the run itself `rebuilt` still compared the fourth
+block's views, and the model check's fault kept make from building its
+reference. Both were mended after it, and `signoff run signoff/ocb.toml
+--only rebuilt,faults` on the same block passes (5 of 5 views, 7 of 7
+faults). The project's six own checks pass.
 
 RTL freeze: commit fedc75f. The outline is fixed there: die 298.134 by
 150.120 µm, core 295.974 by 147.96 µm (43,792 µm²). An RTL change after
@@ -27,34 +36,42 @@ freeze needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from the fourth routed run unless a run is named.
+Figures are from the fifth routed run (`make signoff
+SIGNOFF_FLAGS=--record` on the clean clone).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted beats per core cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack at SS, routed, both modes | 0 | func: core_clk -3.7 ps on 50 endpoints (open), io_clk +165.7 ps, fab_clk +56.6 ps; shift +363.5 ps | signoff slack |
-| Hold slack, routed, both modes | 0 | -2.5 ps at FF on 1 endpoint in each mode (open); +18.9 ps at SS | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 329.2 ps, fab_clk 325.3 ps, io_clk 235.3 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 37.1 / 36.2 ps, io_clk 41.4 / 26.5 ps, fab_clk 7.0 / 28.7 ps | `make check-clock-report` |
+| Setup slack at SS, routed, both modes | 0 | func: core_clk -0.9 ps on 1 endpoint (open), io_clk and fab_clk met; shift +328.9 ps | signoff slack |
+| Hold slack, routed, both modes | 0 | -1.9 ps at FF on 1 endpoint in each mode (open); +9.2 ps at SS, +1.9 ps at TT | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 342.1 ps, fab_clk 324.3 ps, io_clk 241.5 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 65.0 / 47.0 ps, io_clk 29.7 / 27.7 ps, fab_clk 23.6 / 29.3 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
 | core_clk flops behind a regional gate | 90% | 95.5% (11,382 of 11,916) | `make check-gated-share` |
-| SLVT share of cells | 28% | 18.8% (24,096 of 128,440) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 36.2 ps | signoff clocks |
-| Static IR drop per rail | 3% | VDD 2.60%, VSS 2.68% (estimate: SRAM power from the specification's figures) | signoff ir |
+| SLVT share of cells | 28% | 18.8% (24,438 of 129,945) | `make check-slvt-share` |
+| Clock slew at TT | 60 ps | 75.2 ps on 3 of 17,140 clock pins (open) | signoff clocks |
+| Static IR drop per rail | 3% | VDD 2.60%, VSS 2.67% at 137.6 mW (estimate: SRAM power from the specification's figures); maps in `runs/drop_vdd.png`, `runs/drop_vss.png` | signoff ir |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | 17 of 7,198 arcs at SS and 105 at FF over, up to 8.72 ps, clock-to-output on long port wires (open) | `make check-model` |
-| Mutants and coverage | the specification's | pass: 90% of mutants, 80% in control logic, 99.9% of lines | signoff mutants, coverage |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.87 ps at SS and 0.83 ps at FF | `make check-model` |
+| Mutants and coverage | the specification's | pass: 93.3% of mutants, 80% in control logic, 99.9% of lines | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of the fourth block (LEF, Liberty at SS and FF, SDC
+The hand-off text views of the fifth block (LEF, Liberty at SS and FF, SDC
 of both modes) are committed in `views/` by `make views-release`, and
-sign-off compares them with those just built (`[[rebuilt]]`). Three mutants
-survive the bench (in `ocb_hold_bank`, `ocb_checkpoint` and
-`ocb_queue_mgr`, listed by `signoff run`) and have no better test yet.
+sign-off compares them with those just built (`[[rebuilt]]`). Of the
+mutants that survived the bench, the one in the queue manager's refill
+request is now caught by `+test=single_queue`. Six survive (listed by
+`signoff run`): four are argued to be equivalent at the ports or to need
+traffic that the Interface document excludes (`ocb_ingress` pending mask,
+`ocb_replay_log` clear set, and two in `ocb_queue_mgr`), one is a reset
+value of `ocb_hold_bank` that every row is written over before it is read,
+and one removes the reset of `ocb_checkpoint`'s watermark flags, which
+their normal path clears within every reset. These are arguments from
+reading, not proofs, and no test stands for them.
 
 ## Use
 
@@ -67,6 +84,7 @@ survive the bench (in `ocb_hold_bank`, `ocb_checkpoint` and
 | `make signoff` | the whole flow, then `signoff run signoff/ocb.toml` and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares; `make own-checks-selftest` runs each on a broken input |
 | `make ir-estimate` | static drop of a placed database from a power estimate, with drop maps; `make ir-estimate-selftest` feeds it a grid fed through the band alone |
+| `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
 | `make model` | the two Murphi models of the protocol (outside CI, about four minutes) |
 
