@@ -321,3 +321,33 @@ it. Bench runs are named by their ``+test=`` argument.
        the last stage before fill.
      - runs/eco_stage.rst (fourth attempt) and runs/fourth_route.rst (no
        marker, clock slew at TT 36.2 ps)
+   * - R34
+     - The port buffers were left to the placer, and an output buffer stood
+       up to 114 µm from its pin. The block's timing model reduces that wire
+       at no load, so its clock-to-output arcs missed the wire's resistance
+       times the chip's load and were up to 8.7 ps early at FF.
+     - medium
+     - Every port buffer is placed in the free site nearest its pin before
+       global placement and held there through it.
+     - placement of the fifth routed run (no port cell over 7.0 µm from its
+       pin) and ``make check-model`` on it
+   * - R35
+     - The ECO's repair kept 5 ps of margin on placement estimates, and the
+       full detailed route took about 9 ps of setup and 7.5 ps of hold from
+       it, so the fourth block missed setup by 3.7 ps and hold by 2.5 ps.
+     - high
+     - Margins of 15 ps for setup and 12 ps for hold. Balance buffers that
+       the ECO removes still leave clock nets on placement estimates, and
+       the fifth block missed by 0.9 and 1.9 ps on one endpoint each, which
+       stays open.
+     - sign-off ``slack`` on the fifth routed run (runs/fifth_route.rst)
+   * - R36
+     - Leaf balancing moved only the leaves more than 18 ps from the median
+       leaf, so a group of late leaves in one region, or a leaf with one far
+       sink, could stay over the insertion limit. The fifth run's route
+       stage read 352.5 ps at SS.
+     - high
+     - The ECO stage takes a balance buffer away from every leaf with a
+       sink over 340 ps and adds none that would take a leaf over it.
+     - trunk report of the fifth routed run: core_clk 277.1 to 342.1 ps at
+       SS

@@ -45,7 +45,7 @@ The specification's limit on the insertion delay is 350 ps at every sink. The
 chip's clock tree balances against the insertion delays below, which the
 Liberty views also carry on each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``). They are measured from the clock pin to the
-registers' clock pins with extracted parasitics of the fourth routed run,
+registers' clock pins with extracted parasitics of the fifth routed run,
 with the constraints' 5% late derate.
 
 .. list-table:: Insertion delay (ps)
@@ -57,20 +57,20 @@ with the constraints' 5% late derate.
      - Minimum at FF
      - Maximum at FF
    * - ``core_clk``
-     - 292.1
-     - 329.2
-     - 189.3
-     - 225.5
+     - 277.1
+     - 342.1
+     - 188.2
+     - 235.2
    * - ``io_clk``
-     - 193.9
-     - 235.3
-     - 129.9
-     - 156.4
+     - 211.8
+     - 241.5
+     - 140.8
+     - 168.6
    * - ``fab_clk``
-     - 318.3
-     - 325.3
-     - 205.8
-     - 234.4
+     - 300.6
+     - 324.3
+     - 193.5
+     - 222.8
 
 Resets
 ------
@@ -665,8 +665,8 @@ pairs, VSS to the west of VDD.
      - x 12.28 µm
    * - Straps
      - 14 VDD, 14 VSS
-   * - Static drop inside the block, fourth routed run
-     - VDD 2.60%, VSS 2.68% of 0.7 V, at 136.3 mW (estimate)
+   * - Static drop inside the block, fifth routed run
+     - VDD 2.60%, VSS 2.67% of 0.7 V, at 137.6 mW (estimate)
 
 The power taken for the block's drop is 43 mW for the macros (estimates) and
 an allowance of 40 mW for the logic, 83 mW in all, until the workload run gives
@@ -738,8 +738,9 @@ The capacitance of an output pin is that of the block's own net to the pin
 table is indexed by the total load of that net, the pin's capacitance
 included. OpenSTA adds the pin's capacitance to the load outside, and a chip
 tool must do the same. The table follows the output driver alone, and leaves
-out the resistance of the block's wire between the driver and the pin, so an
-output at the end of a long wire reads slightly early at a large load.
+out the resistance of the block's wire between the driver and the pin. Every
+port buffer therefore stands beside its pin (at most 7.0 µm away in the
+fifth routed run), so that this wire is short.
 
 The arcs are those of the func mode. ``scan_en`` and the unused ``ck_`` bits
 have no arc, and the reset pins have a setup arc and no hold arc. The inputs
@@ -757,7 +758,9 @@ together. The chip's analysis must allow that margin at the block's inputs.
 extracted analysis at the same corner, from the same constraints without
 derates, drivers and port delays, and fails on a difference above 1% or
 0.5 ps, whichever is larger. The clock-to-output arcs are compared at the
-5 fF load of the constraints.
+5 fF load of the constraints. On the fifth routed block all 7,198 arcs of
+each model passed, with the largest difference 0.87 ps at SS and 0.83 ps at
+FF.
 
 SRAM timing
 ~~~~~~~~~~~

@@ -746,7 +746,83 @@ extracted leaf means within 5.5 ps. In the ECO stage, on the routed block's
 own extraction, a leaf more than 18 ps from its clock's median leaf gains a
 buffer or loses one that the clock stage put in front of it, about 25 ps a
 buffer at SS. In both passes a macro's leaf is aimed 11 ps before the
-others, for the macros' 50 ps hold time.
+others, for the macros' 50 ps hold time. The ECO stage also takes a balance
+buffer away from every leaf with a sink later than 340 ps at SS, and adds
+none that would take a leaf past it, because a group of late leaves in one
+region, or one far sink of a leaf near the median, otherwise stays over the
+limit (352.5 ps in the fifth routed run before its ECO).
+
+.. list-table:: Insertion and skew as built, fifth routed run, extracted (ps)
+   :header-rows: 1
+
+   * - Clock and region
+     - SS min
+     - SS max
+     - SS skew
+     - FF min
+     - FF max
+     - FF skew
+   * - core_clk ingress
+     - 305.5
+     - 341.0
+     - 35.6
+     - 195.5
+     - 227.8
+     - 32.4
+   * - core_clk hold
+     - 277.1
+     - 342.1
+     - 65.0
+     - 188.2
+     - 235.2
+     - 47.0
+   * - core_clk release
+     - 296.9
+     - 339.5
+     - 42.6
+     - 188.4
+     - 227.5
+     - 39.1
+   * - core_clk log
+     - 302.6
+     - 337.1
+     - 34.4
+     - 197.3
+     - 229.9
+     - 32.5
+   * - core_clk ungated
+     - 307.7
+     - 334.3
+     - 26.6
+     - 199.9
+     - 216.8
+     - 16.9
+   * - core_clk, all regions
+     - 277.1
+     - 342.1
+     - 65.0
+     - 188.2
+     - 235.2
+     - 47.0
+   * - io_clk
+     - 211.8
+     - 241.5
+     - 29.7
+     - 140.8
+     - 168.6
+     - 27.7
+   * - fab_clk
+     - 300.6
+     - 324.3
+     - 23.6
+     - 193.5
+     - 222.8
+     - 29.3
+
+The figures are late rise arrivals with the constraints' derates, from the
+trunk report (``make check-clock-report``) on the final database, and are
+the same in the shift mode. The gates stand 2.1 to 4.8 µm from the core_clk
+pin, with their clock at 17.7 ps at SS.
 
 The crossing trunks run in the centre column, where global routing gives
 up M5 inside the band, but the router still takes M5 for most of their
