@@ -190,6 +190,13 @@ first two passes, so it was stopped and the stage was not added to the
 flow. A swap of the launching leaf buffer to LVT gained only 1.0 ps of the
 hold miss.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 3169d7e with an empty HOME, pinned to three
+cores while the release run went on, passed in 28 minutes: "3 passed, 0
+failed".
+
 Open and unchecked
 ------------------
 

@@ -30,6 +30,10 @@ reference. Both were mended after it, and `signoff run signoff/ocb.toml
 --only rebuilt,faults` on the same block passes (5 of 5 views, 7 of 7
 faults). The project's six own checks pass.
 
+Release 1.0 hands over this block, with its release run at commit 3169d7e
+(runs/release-1.0.rst). It is not signed off, and the release run fails on
+the items above.
+
 RTL freeze: commit fedc75f. The outline is fixed there: die 298.134 by
 150.120 µm, core 295.974 by 147.96 µm (43,792 µm²). An RTL change after
 freeze needs a reason from a report, a review or a failing test.
