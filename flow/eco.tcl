@@ -6,6 +6,7 @@ source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(INPUT_DB)
 source [file dirname [info script]]/common.tcl
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -51,6 +52,46 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# pins of every net as routed
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# A net keeps the route stage's extraction while it connects the pins that
+# were routed, also after a cell on it was resized. In the fifth routed run
+# the repair timed resized cells on placement estimates, which put six
+# setup paths 47 ps ahead of their extraction after the ECO. Nets with other
+# pins, and the nets of clock leaves that the ECO resizes, are estimated
+# from placement. The leaves are resized for a slew that comes from their
+# wire, which the detailed route builds again.
+set estimated_nets {}
+proc annotate_parasitics {} {
+  global block routed_pins estimated_nets
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]
+        && $name ni $estimated_nets} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: net $name not found for its placement estimate"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  puts "eco: $count changed nets estimated from placement"
+}
+
 # Cells that kept their master and place stay where they are. New and
 # resized cells are legalized around them.
 proc legalize_changed_cells {} {
@@ -81,19 +122,33 @@ global_route -start_incremental -allow_congestion
 # clock leaves
 # Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose
 # sinks see more than eco_clock_slew at SS takes the next larger buffer,
-# together with the balancing moves below.
+# together with the balancing moves below. A sink over the limit that lies
+# more than eco_far_sink from its leaf buffer is limited by the wire and not
+# by the driver, so it is moved behind a buffer of its own placed beside it.
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set upsized [dict create]
+set far_sinks [dict create]
+set dbu [$block getDbUnitsPerMicron]
 foreach pin [sta::all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew <= $eco_clock_slew} continue
   set driver "NULL"
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+  set sink [sta::sta_to_db_pin $pin]
+  foreach iterm [[$sink getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
+  if {$driver eq "NULL"} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$sink getInst] getLocation] sink_x sink_y
+  set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
+  if {$distance > $eco_far_sink} {
+    dict lappend far_sinks [$driver getName] $pin
+    puts [format "eco: clock pin %s at %.1f ps, %.1f um from %s" [get_full_name $pin] $slew $distance [$driver getName]]
+    continue
+  }
+  if {[dict exists $upsized [$driver getName]]} continue
   set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
   if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
     puts "eco: clock pin [get_full_name $pin] at $slew ps, driver [$driver getName] not upsized"
@@ -204,6 +259,38 @@ foreach {inst count} $insertions {
   add_delay [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] \
     $count eco_balance
 }
+# far sinks of one leaf, in groups of sinks within eco_far_sink of the
+# group's first sink, each behind a buffer at the group's centre
+set far_count 0
+dict for {leaf sinks} $far_sinks {
+  while {[llength $sinks] > 0} {
+    lassign [[[sta::sta_to_db_pin [lindex $sinks 0]] getInst] getLocation] first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $eco_far_sink} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set number [incr far_count]
+    insert_buffer -buffer_cell $balance_buffer \
+      -load_pins $group \
+      -location [list [expr {$sum_x / double($dbu) / [llength $group]}] [expr {$sum_y / double($dbu) / [llength $group]}]] \
+      -buffer_name eco_leaf_$number -net_name eco_leaf_${number}_clk
+    puts "eco: [llength $group] far sinks of $leaf behind eco_leaf_$number"
+  }
+}
 foreach {inst count} $removals {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [balance_buffer_before $inst]
@@ -214,13 +301,13 @@ foreach {inst count} $removals {
 }
 puts "eco balance: $balance_count(eco_balance) buffers added, $balance_removed removed"
 dict for {name master} $upsized {
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend estimated_nets [[[$inst findITerm Y] getNet] getName]
 }
 puts "eco: [dict size $upsized] clock leaf buffers upsized"
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
-}
+annotate_parasitics
 
 repair_design -slew_margin $eco_slew_margin -verbose
 legalize_changed_cells
@@ -229,9 +316,56 @@ report_overflow $reports/eco_congestion_design.rpt $reports/eco_overflow.rpt
 
 # On a routed block repair_timing always works from global routes, so setup
 # is repaired by sizing, threshold swaps and pin swaps only, which need no
-# route tree.
+# route tree. The resizer times every net that it touches from placement,
+# so the extraction is read again after each repair, and the next repair
+# starts from the slack that the extraction gives.
+annotate_parasitics
 global_route -start_incremental -allow_congestion
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -sequence $eco_setup_moves -verbose
+annotate_parasitics
+
+# repeaters on critical wires
+# Sizing cannot mend a gate of the largest size of its kind that drives a
+# long wire. A net on a path under the setup margin whose driver's output
+# slew at SS is above eco_repeater_slew gets a buffer a third of the way
+# from its driver to the centre of its loads.
+set path_file $reports/eco_critical_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $eco_setup_margin -fields {slew} -digits 2 > $path_file
+set file [open $path_file]
+set repeated {}
+while {[gets $file line] >= 0} {
+  if {![regexp {^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) [v^] (\S+) \(\S+\)$} $line -> slew delay time name]} continue
+  if {$slew <= $eco_repeater_slew} continue
+  set driver [sta::sta_to_db_pin [get_pins $name]]
+  if {![$driver isOutputSignal]} continue
+  set net [$driver getNet]
+  if {[$net getSigType] eq "CLOCK" || $name in $repeated} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set x [expr {$driver_x + ($sum_x / double([llength $loads]) - $driver_x) / 3.0}]
+  set y [expr {$driver_y + ($sum_y / double([llength $loads]) - $driver_y) / 3.0}]
+  lappend repeated $name
+  set number [llength $repeated]
+  insert_buffer -buffer_cell $eco_repeater -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_repeater_$number -net_name eco_repeater_${number}_net
+  puts [format "eco: repeater %d on %s, driver slew %.1f ps" $number [$net getName] $slew]
+}
+close $file
+annotate_parasitics
+foreach round {2 3} {
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -sequence $eco_setup_moves -verbose
+  annotate_parasitics
+}
+report_slack $reports/eco_timing_estimate.rpt
 legalize_changed_cells
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/eco_congestion_timing.rpt
 report_overflow $reports/eco_congestion_timing.rpt $reports/eco_overflow.rpt

@@ -13,6 +13,11 @@ set eco_slew_margin 25
 # tree the TT slew of a clock pin was 0.93 of its SS slew, so 60 ps at SS
 # keeps the pin under sign-off's 60 ps at TT with a margin.
 set eco_clock_slew 60.0
+# Distance in um from its leaf buffer beyond which a clock pin over the
+# slew limit gets a buffer of its own. In the fifth routed run the sinks of
+# a leaf lay within 12 um of it but for four leaves, whose farthest sinks lay
+# 39 to 47 um away, and the three pins over the limit were among them.
+set eco_far_sink 20.0
 # Leaves further than the window from their clock's median leaf, in ps, are
 # moved by balance buffers, each worth about the step at SS on extracted
 # wires.
@@ -24,6 +29,12 @@ set eco_balance_step 25.0
 # 352.5 ps against the specification's 350 ps.
 set eco_insertion_ceiling 340.0
 set eco_setup_moves sizedown,sizeup,swap,vt_swap
+# Output slew at SS, in ps, above which a driver on a path under the setup
+# margin gets a repeater. In the fifth routed run the worst path carried a
+# 200 ps slew from an AOI21x1 into a 19 fF wire, against 40 to 80 ps on the
+# other critical stages.
+set eco_repeater_slew 120.0
+set eco_repeater BUFx6f_ASAP7_75t_SL
 set eco_route_attempts 3
 # Every signal wire is removed and routed again from the kept guides, because
 # the incremental route of 590 nets stayed at 24 markers for seven passes.
