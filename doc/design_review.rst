@@ -336,10 +336,9 @@ it. Bench runs are named by their ``+test=`` argument.
        full detailed route took about 9 ps of setup and 7.5 ps of hold from
        it, so the fourth block missed setup by 3.7 ps and hold by 2.5 ps.
      - high
-     - Margins of 15 ps for setup and 12 ps for hold. Balance buffers that
-       the ECO removes still leave clock nets on placement estimates, and
-       the fifth block missed by 0.9 and 1.9 ps on one endpoint each, which
-       stays open.
+     - Margins of 15 ps for setup and 12 ps for hold. The fifth block still
+       missed by 0.9 and 1.9 ps on one endpoint each, from the estimates
+       that R37 and R38 take up.
      - sign-off ``slack`` on the fifth routed run (runs/fifth_route.rst)
    * - R36
      - Leaf balancing moved only the leaves more than 18 ps from the median
@@ -351,3 +350,25 @@ it. Bench runs are named by their ``+test=`` argument.
        sink over 340 ps and adds none that would take a leaf over it.
      - trunk report of the fifth routed run: core_clk 277.1 to 342.1 ps at
        SS
+   * - R37
+     - The ECO's repair timed every net that it touched from placement
+       estimates, also the nets of a resized cell, whose wires stay. After
+       the fifth run's ECO six setup paths into ``u_hold_bank0/staging_row``
+       read 47 ps better on those estimates than on the extraction, and one
+       of them missed by 0.9 ps. Their worst stage was an AOI21x1, already
+       the largest of its kind, driving a 19 fF wire at 200 ps of slew.
+     - high
+     - The extraction is read again after each repair for every net that
+       still connects the pins that were routed, and the repair runs three
+       times. A driver on a path under the setup margin with more than
+       120 ps of output slew at SS gets a repeater.
+     - sign-off ``slack`` on the sixth routed run (runs/sixth_route.rst)
+   * - R38
+     - The tree builder hung three flops of the core reset's synchronizer
+       into io_clk 43 µm from their leaf buffer, and five log flops 22 to
+       24 µm from theirs. The wire alone gave 75 ps of slew at TT at the
+       first three, and the ECO's upsizing of the leaf did not help.
+     - medium
+     - In the ECO stage a clock pin over the slew limit that lies more than
+       20 µm from its leaf buffer is moved behind a buffer placed beside it.
+     - sign-off ``clocks`` on the sixth routed run (runs/sixth_route.rst)

@@ -45,7 +45,7 @@ The specification's limit on the insertion delay is 350 ps at every sink. The
 chip's clock tree balances against the insertion delays below, which the
 Liberty views also carry on each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``). They are measured from the clock pin to the
-registers' clock pins with extracted parasitics of the fifth routed run,
+registers' clock pins with extracted parasitics of the sixth routed run,
 with the constraints' 5% late derate.
 
 .. list-table:: Insertion delay (ps)
@@ -57,20 +57,20 @@ with the constraints' 5% late derate.
      - Minimum at FF
      - Maximum at FF
    * - ``core_clk``
-     - 277.1
-     - 342.1
-     - 188.2
-     - 235.2
+     - 277.3
+     - 342.8
+     - 187.9
+     - 235.7
    * - ``io_clk``
-     - 211.8
-     - 241.5
-     - 140.8
-     - 168.6
+     - 212.5
+     - 256.1
+     - 141.3
+     - 170.2
    * - ``fab_clk``
-     - 300.6
-     - 324.3
-     - 193.5
-     - 222.8
+     - 300.8
+     - 324.5
+     - 193.6
+     - 224.2
 
 Resets
 ------
@@ -665,8 +665,8 @@ pairs, VSS to the west of VDD.
      - x 12.28 µm
    * - Straps
      - 14 VDD, 14 VSS
-   * - Static drop inside the block, fifth routed run
-     - VDD 2.60%, VSS 2.67% of 0.7 V, at 137.6 mW (estimate)
+   * - Static drop inside the block, sixth routed run
+     - VDD 2.60%, VSS 2.85% of 0.7 V, at 137.6 mW (estimate)
 
 The power taken for the block's drop is 43 mW for the macros (estimates) and
 an allowance of 40 mW for the logic, 83 mW in all, until the workload run gives

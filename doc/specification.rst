@@ -752,7 +752,16 @@ none that would take a leaf past it, because a group of late leaves in one
 region, or one far sink of a leaf near the median, otherwise stays over the
 limit (352.5 ps in the fifth routed run before its ECO).
 
-.. list-table:: Insertion and skew as built, fifth routed run, extracted (ps)
+A clock pin whose slew at SS is over 60 ps and which lies more than 20 µm
+from its leaf buffer is moved in the ECO stage behind a buffer placed beside
+it. Such a slew comes from the wire and not from the driver, so a larger
+leaf buffer does not reduce it. The tree builder left two groups of this
+kind on the routed block: the three flops of the core reset's synchronizer
+into io_clk, 43 to 45 µm from their leaf, and five replay log flops 22 to
+24 µm from theirs. The extra buffer delays these sinks by about one buffer
+against the rest of their leaf.
+
+.. list-table:: Insertion and skew as built, sixth routed run, extracted (ps)
    :header-rows: 1
 
    * - Clock and region
@@ -763,61 +772,61 @@ limit (352.5 ps in the fifth routed run before its ECO).
      - FF max
      - FF skew
    * - core_clk ingress
-     - 305.5
-     - 341.0
-     - 35.6
-     - 195.5
-     - 227.8
-     - 32.4
+     - 304.7
+     - 340.0
+     - 35.2
+     - 195.0
+     - 227.6
+     - 32.6
    * - core_clk hold
-     - 277.1
-     - 342.1
-     - 65.0
-     - 188.2
-     - 235.2
-     - 47.0
+     - 277.3
+     - 342.8
+     - 65.5
+     - 188.3
+     - 235.7
+     - 47.4
    * - core_clk release
-     - 296.9
-     - 339.5
-     - 42.6
-     - 188.4
-     - 227.5
-     - 39.1
+     - 296.6
+     - 337.7
+     - 41.1
+     - 187.9
+     - 225.7
+     - 37.8
    * - core_clk log
-     - 302.6
-     - 337.1
-     - 34.4
-     - 197.3
-     - 229.9
+     - 304.1
+     - 336.6
      - 32.5
+     - 197.9
+     - 229.7
+     - 31.8
    * - core_clk ungated
-     - 307.7
-     - 334.3
-     - 26.6
-     - 199.9
-     - 216.8
-     - 16.9
+     - 307.2
+     - 333.7
+     - 26.5
+     - 199.5
+     - 216.2
+     - 16.7
    * - core_clk, all regions
-     - 277.1
-     - 342.1
-     - 65.0
-     - 188.2
-     - 235.2
-     - 47.0
+     - 277.3
+     - 342.8
+     - 65.5
+     - 187.9
+     - 235.7
+     - 47.8
    * - io_clk
-     - 211.8
-     - 241.5
-     - 29.7
-     - 140.8
-     - 168.6
-     - 27.7
+     - 212.5
+     - 256.1
+     - 43.6
+     - 141.3
+     - 170.2
+     - 29.0
    * - fab_clk
-     - 300.6
-     - 324.3
-     - 23.6
-     - 193.5
-     - 222.8
-     - 29.3
+     - 300.8
+     - 324.5
+     - 23.7
+     - 193.6
+     - 224.2
+     - 30.6
 
 The figures are late rise arrivals with the constraints' derates, from the
 trunk report (``make check-clock-report``) on the final database, and are

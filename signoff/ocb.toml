@@ -150,9 +150,11 @@ command = "make -o build/ocb/place.odb NUM_CORES=1 check-floorplan"
 says = "FAIL  u_replay_log/u_data_low/u_macro and u_replay_log/u_data_high/u_macro face their channel"
 needs = ["build/ocb/place.odb", "build/ocb/floorplan.odb"]
 
+# The reference is removed first: with the damaged model held old by -o,
+# make would otherwise keep a reference that an earlier block left behind.
 [[fault]]
 name = "model_setup_shifted"
 build = "tclsh tests/cases/model_damage.tcl build/ocb/views/ocb_slow.lib build/ocb/views/ocb_slow.lib shift"
-command = "make -o build/ocb/views/ocb_slow.lib NUM_CORES=1 check-model-slow"
+command = "rm -f build/ocb/checks/model/reference_slow.txt && make -o build/ocb/views/ocb_slow.lib NUM_CORES=1 check-model-slow"
 says = "FAIL setup ob_valid core_clk rise"
 needs = ["build/ocb/views/ocb_slow.lib", "build/ocb/views/ocb_slow.spef", "build/ocb/final.odb"]
