@@ -1263,6 +1263,11 @@ activity, none of which the placed database has.
      - 2.03% (14.2 mV), average 0.47%
      - ``make ir-estimate`` on the same placed database with this grid
        built on it
+   * - This one
+     - routed
+     - 2.60% (18.2 mV)
+     - 2.85% (20.0 mV)
+     - sign-off of the sixth routed run, at 137.6 mW
 
 Every figure is an estimate, since it rests on the SRAM figures and, on the
 placed database, on placement power. With this grid 99% of the pins drop

@@ -196,6 +196,20 @@ core reset's synchronizer. The gates stand 2.1 to 4.8 µm from the core_clk
 pin, with their clock at 17.6 to 17.7 ps at SS. The gated share is 95.5%
 (11,382 of 11,916 core_clk flops).
 
+Release run
+-----------
+
+With the views of this block committed, the two pending rows removed and
+the fault's command mended, ``signoff run signoff/ocb.toml --release`` at
+0a737bc ended in ``SIGNOFF PASS ocb: 31 passed`` (runs/release-1.1.rst).
+
+CI
+--
+
+``.ci/run`` on clean clones with an empty HOME, pinned to three cores while
+the flow ran, passed at 3ed2c40 in 29 minutes and at 0a737bc in 28 minutes:
+"3 passed, 0 failed".
+
 Open and unchecked
 ------------------
 

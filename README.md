@@ -9,30 +9,22 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![routed block, fifth routed run, wires on M2 to M9](runs/route.png)
+![routed block, sixth routed run, wires on M2 to M9](runs/route.png)
 
-**Status: not signed off.** The full design (8 queues, 98,792 cells after
-synthesis, 129,945 cells placed in a 59.7% utilized core) was built from a
-clean clone with an empty build folder by `make signoff` (runs/fifth_route.rst).
-The flow stages up to the detailed route ran at e5d70d0, and the ECO stage
-and everything after it at 4a60c4c, whose ECO adds an insertion ceiling.
-The stages before the ECO have the same inputs at both commits. Sign-off of
-that block is open on three small misses, which stand in `signoff/pending`:
-setup by 0.9 ps at SS on one endpoint, hold by 1.9 ps at FF on one scan hop,
-and the clock slew at TT on three pins of the core reset's synchronizer into
-io_clk (75.2 ps against 60 ps). Slack has been missed by three different
-ECO attempts by a few ps each, and stays listed with its best figure. Every
-other check of the command passes, among them clock insertion and skew,
-signal slew, crossings, routing, DRC, LVS, equivalence, the gate-level bench
-and the static drop. In the run itself `rebuilt` still compared the fourth
-block's views, and the model check's fault kept make from building its
-reference. Both were mended after it, and `signoff run signoff/ocb.toml
---only rebuilt,faults` on the same block passes (5 of 5 views, 7 of 7
-faults). The project's six own checks pass.
+**Status: signed off.** The full design (8 queues, 98,792 cells after
+synthesis, 129,947 cells placed in a 59.7% utilized core) was built by
+`make signoff` in a clone whose build folder started empty
+(runs/fifth_route.rst, runs/sixth_route.rst). The flow stages up to the
+detailed route ran at e5d70d0, and the ECO stage and everything after it at
+3ed2c40, which changes only the ECO. The stages before the ECO have the same
+inputs at both commits and at the release commit. On that block the release
+run `signoff run signoff/ocb.toml --release` ends in SIGNOFF PASS
+(release run at 0a737bc, runs/release-1.1.rst), and the project's six own checks
+pass. No item stands in `signoff/pending`. A single `make signoff` from a
+clean checkout of the release commit was not run end to end.
 
-Release 1.0 hands over this block, with its release run at commit 3169d7e
-(runs/release-1.0.rst). It is not signed off, and the release run fails on
-the items above.
+Release 1.1 hands over this block. Release 1.0 (runs/release-1.0.rst) handed
+over the fifth routed block, which was not signed off.
 
 RTL freeze: commit fedc75f. The outline is fixed there: die 298.134 by
 150.120 µm, core 295.974 by 147.96 µm (43,792 µm²). An RTL change after
@@ -40,31 +32,31 @@ freeze needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from the fifth routed run (`make signoff
-SIGNOFF_FLAGS=--record` on the clean clone).
+Figures are from the sixth routed run (`make signoff` from the ECO on, and
+the release run on its block).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted beats per core cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack at SS, routed, both modes | 0 | func: core_clk -0.9 ps on 1 endpoint (open), io_clk and fab_clk met; shift +328.9 ps | signoff slack |
-| Hold slack, routed, both modes | 0 | -1.9 ps at FF on 1 endpoint in each mode (open); +9.2 ps at SS, +1.9 ps at TT | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 342.1 ps, fab_clk 324.3 ps, io_clk 241.5 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 65.0 / 47.0 ps, io_clk 29.7 / 27.7 ps, fab_clk 23.6 / 29.3 ps | `make check-clock-report` |
+| Setup slack, routed, both modes | 0 | func: +15.3 ps at SS, +149.2 ps at TT, +206.7 ps at FF; shift: +334.3 ps at SS | signoff slack |
+| Hold slack, routed, both modes | 0 | +6.2 ps at FF, +18.2 ps at TT, +31.0 ps at SS, the same in each mode | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 342.8 ps, fab_clk 324.5 ps, io_clk 256.1 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 65.5 / 47.8 ps, io_clk 43.6 / 29.0 ps, fab_clk 23.7 / 30.6 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
 | core_clk flops behind a regional gate | 90% | 95.5% (11,382 of 11,916) | `make check-gated-share` |
-| SLVT share of cells | 28% | 18.8% (24,438 of 129,945) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 75.2 ps on 3 of 17,140 clock pins (open) | signoff clocks |
-| Static IR drop per rail | 3% | VDD 2.60%, VSS 2.67% at 137.6 mW (estimate: SRAM power from the specification's figures); maps in `runs/drop_vdd.png`, `runs/drop_vss.png` | signoff ir |
+| SLVT share of cells | 28% | 18.8% (24,415 of 129,947) | `make check-slvt-share` |
+| Clock slew at TT | 60 ps | 44.0 ps worst of 17,140 clock pins | signoff clocks |
+| Static IR drop per rail | 3% | VDD 2.60%, VSS 2.85% at 137.6 mW (estimate: SRAM power from the specification's figures); maps in `runs/drop_vdd.png`, `runs/drop_vss.png` | signoff ir |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.87 ps at SS and 0.83 ps at FF | `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.86 ps at SS and 0.81 ps at FF | `make check-model` |
 | Mutants and coverage | the specification's | pass: 93.3% of mutants, 80% in control logic, 99.9% of lines | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of the fifth block (LEF, Liberty at SS and FF, SDC
+The hand-off text views of the sixth block (LEF, Liberty at SS and FF, SDC
 of both modes) are committed in `views/` by `make views-release`, and
 sign-off compares them with those just built (`[[rebuilt]]`). Of the
 mutants that survived the bench, the one in the queue manager's refill
