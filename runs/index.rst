@@ -129,10 +129,18 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 tracks, 0 in the band
      - 0 router markers, signoff drc passed
      - 129,947 placed cells, 16,486 µm² of cells, 59.7% with macros
+   * - Clean rebuild of 6f82c97, one ``make signoff``
+     - GDS, ECO stage, full sign-off run, SIGNOFF PASS
+     - core_clk +15.3, io_clk +91.5, fab_clk +145.0
+     - 0
+     - core_clk +6.2 (FF), io_clk +10.7, fab_clk +11.9
+     - 0 tracks, 0 in the band
+     - 0 router markers, signoff drc passed
+     - 129,947 placed cells, 16,486 µm² of cells, 59.7% with macros
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run and Sixth routed run. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run and Clean rebuild of release 1.1. Routed figures come from the flow's own extraction.

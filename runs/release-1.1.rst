@@ -20,8 +20,10 @@ script and settings, and ``make signoff NUM_CORES=12`` reran the ECO stage
 and everything after it (runs/sixth_route.rst). No input of a stage before
 the ECO changed between e5d70d0 and the release commit, so that a clean
 build of the release commit runs the same stages on the same inputs. This
-was not shown by one end-to-end run: the first part took 1 hour 35 minutes
-on twelve threads in the fifth run, and the second 2 hours 4 minutes.
+was not shown by one end-to-end run before the release: the first part took
+1 hour 35 minutes on twelve threads in the fifth run, and the second 2 hours
+4 minutes. One ``make signoff`` of the release commit from a clean checkout
+was run after the release and rebuilt the same block (runs/clean_rebuild.rst).
 
 The release run is ``signoff run signoff/ocb.toml --release -j 8`` on that
 block, with the checkout at 0a737bc. That commit adds to 3ed2c40
@@ -153,9 +155,10 @@ Not checked
 -----------
 
 * One ``make signoff`` from a clean checkout of the release commit, end to
-  end, was not run; the block comes from the two runs above.
-* The ECO's detailed route was not run twice, so its repeatability at a
-  fixed thread count is shown for its edits only (runs/eco_stage.rst).
+  end, was not run before the release; the block comes from the two runs
+  above. It was run afterwards (runs/clean_rebuild.rst).
+* The ECO's detailed route was not run twice before the release. The clean
+  rebuild ran it again at the same thread count and gave the same database.
 * Figures that rest on the SRAMs' typical-only views are estimates.
 * Six mutants survive the bench; the README lists them with the argument
   for each, which is not a proof.

@@ -215,4 +215,6 @@ Open and unchecked
 
 The ECO's estimate and the routed block agree on setup (+15.3 ps both) but
 hold lost 5.5 ps in the full detailed route, within its 12 ps margin. The
-run was not repeated, and the routes of two runs were not compared.
+run was not repeated, and the routes of two runs were not compared, before
+the release. The clean rebuild of release 1.1 later ran every stage again
+and gave the same ECO and final databases (runs/clean_rebuild.rst).

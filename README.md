@@ -12,16 +12,15 @@ in the Specification and the Interface documents under `doc/`.
 ![routed block, sixth routed run, wires on M2 to M9](runs/route.png)
 
 **Status: signed off.** The full design (8 queues, 98,792 cells after
-synthesis, 129,947 cells placed in a 59.7% utilized core) was built by
-`make signoff` in a clone whose build folder started empty
-(runs/fifth_route.rst, runs/sixth_route.rst). The flow stages up to the
-detailed route ran at e5d70d0, and the ECO stage and everything after it at
-3ed2c40, which changes only the ECO. The stages before the ECO have the same
-inputs at both commits and at the release commit. On that block the release
-run `signoff run signoff/ocb.toml --release` ends in SIGNOFF PASS
-(release run at 0a737bc, runs/release-1.1.rst), and the project's six own checks
-pass. No item stands in `signoff/pending`. A single `make signoff` from a
-clean checkout of the release commit was not run end to end.
+synthesis, 129,947 cells placed in a 59.7% utilized core) was rebuilt by one
+`make signoff NUM_CORES=12` from a clean checkout of the release commit
+6f82c97 with an empty build folder (runs/clean_rebuild.rst). The run took
+3 hours 43 minutes on twelve threads, its `signoff run signoff/ocb.toml`
+ends in SIGNOFF PASS (31 passed), and the project's six own checks pass on
+the same database. Every stage's database equals that of the two-step
+build which release 1.1 was made from (runs/fifth_route.rst,
+runs/sixth_route.rst), and the views it writes equal the committed ones.
+No item stands in `signoff/pending`.
 
 Release 1.1 hands over this block. Release 1.0 (runs/release-1.0.rst) handed
 over the fifth routed block, which was not signed off.
@@ -32,8 +31,9 @@ freeze needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from the sixth routed run (`make signoff` from the ECO on, and
-the release run on its block).
+Figures are from the clean rebuild of 6f82c97 (runs/clean_rebuild.rst),
+which equal those of the sixth routed run and of the release run on its
+block.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
