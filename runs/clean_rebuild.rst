@@ -159,9 +159,20 @@ four gates stand 2.1 to 4.8 µm from the core_clk pin.
 Record
 ------
 
-``signoff run signoff/ocb.toml --record`` runs on the same build in a run of
-its own, since the command refuses ``--record`` with ``--release``, and
-renews ``runs/signoff.csv``.
+``make signoff`` ran without ``SIGNOFF_FLAGS=--record``, so
+``signoff run signoff/ocb.toml --record -j 12`` ran on the same build
+afterwards, in 70 minutes::
+
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ocb: 30 passed; not applicable: frozen, antenna, levels, record
+
+It wrote the same ``runs/signoff.csv`` as the record run of release 1.1.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 42ce0cc with an empty HOME, pinned to three
+cores beside the record run, passed in 34 minutes: "3 passed, 0 failed".
 
 Not run
 -------
