@@ -76,7 +76,9 @@ release 1.1, where the flow ran at the same thread count:
      - identical
 
 The ECO stage, detailed route included, thus ran a second time on the same
-inputs and gave the same database.
+inputs and gave the same database. ``make picture`` and ``make drop-maps``
+on this build drew files identical to runs/route.png, runs/drop_vdd.png and
+runs/drop_vss.png.
 
 Sign-off
 --------
