@@ -883,6 +883,13 @@ one procedure (``flow/trunk_rule.tcl``) in the clock stage and again before
 the ECO stage's full reroute, so that both route the trunk under the rule
 that the settings give.
 
+The sign-off routing check holds a rule net to the technology's spacing
+only. ``make check-trunk-spacing`` reads the final DEF, takes the rule and
+its nets from it, and fails where another shape on M4 to M7 lies closer to
+a rule net than the rule's spacing. Its self-test raises the M6 spacing of
+the rule in a copy of the DEF to 100 nm, above the 80 nm that the router
+kept, and must fail.
+
 Floorplan
 ---------
 

@@ -9,7 +9,8 @@ CHECK_DIR ?= $(BUILD)/checks
 SELFTEST := $(CHECK_DIR)/selftest
 
 CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,check-clock-report-$(corner)-$(mode)))
-OWN_CHECK_TARGETS := check-scan-shift check-four-state check-clock-report check-gated-share check-slvt-share check-spares check-model
+OWN_CHECK_TARGETS := check-scan-shift check-four-state check-clock-report check-gated-share check-slvt-share check-spares check-model \
+	check-trunk-spacing
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECK_TARGETS) $(OWN_CHECK_TARGETS:=-selftest) \
 	$(CLOCK_REPORTS)
@@ -156,6 +157,29 @@ check-spares-selftest: $(CHECK_DB)
 	  echo "spare_report passed a database with no free inverter in a quarter"; exit 1; \
 	fi
 	grep '^FAIL inv2' $(SELFTEST)/spares.out
+
+# The routing check holds rule nets to the technology's spacing only.
+CHECK_DEF ?= $(BUILD)/gds/ocb.def
+CHECK_LYT ?= $(BUILD)/gds/ocb.lyt
+
+check-trunk-spacing: $(BUILD)/final.gds
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/trunk_spacing.py $(CHECK_DEF) $(CHECK_LYT) > $(CHECK_DIR)/trunk_spacing.rpt; \
+	status=$$?; cat $(CHECK_DIR)/trunk_spacing.rpt; test $$status -eq 0
+
+# The rule's M6 spacing raised above what the router kept. The damaged copy
+# sits beside the DEF, because the layer file finds its LEFs from there.
+TIGHT_DEF := $(dir $(CHECK_DEF))selftest_trunk_tight.def
+
+check-trunk-spacing-selftest: $(BUILD)/final.gds
+	@mkdir -p $(SELFTEST)
+	sed 's/^\( *+ LAYER M6 WIDTH [0-9]* SPACING \)[0-9]*/\1100/' $(CHECK_DEF) > $(TIGHT_DEF)
+	grep -q '+ LAYER M6 WIDTH [0-9]* SPACING 100$$' $(TIGHT_DEF)
+	if $(PYTHON_EXE) scripts/trunk_spacing.py $(TIGHT_DEF) $(CHECK_LYT) > $(SELFTEST)/trunk_spacing.out; then \
+	  rm -f $(TIGHT_DEF); echo "trunk_spacing passed a layout routed closer than its rule"; exit 1; \
+	fi
+	rm -f $(TIGHT_DEF)
+	grep '^FAIL trunk rule spacing' $(SELFTEST)/trunk_spacing.out
 
 check-slvt-share: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/slvt_share.tcl

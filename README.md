@@ -65,7 +65,8 @@ runs/clean_rebuild.rst.
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.0 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.93 ps at SS and 0.89 ps at FF | `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.93 ps at SS and 0.89 ps at FF | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
+| `make check-model` |
 | Mutants and coverage | the specification's | pass: 93.3% of mutants, 90% in control logic | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -80,8 +81,11 @@ equivalent at their units' ports (runs/mutant_proofs.rst): the reset value
 of `ocb_hold_bank`'s staging flag, the missing reset of `ocb_checkpoint`'s
 watermark flags, and the chained refill pick in `ocb_queue_mgr`. It also
 proves the grant term of `ocb_queue_mgr`'s `active` output equivalent, a
-survivor of release 1.1 that this run's check does not list; why it is no
-longer listed was not looked into. One survivor stays a miss:
+survivor of release 1.1. The sign-off mutant check now marks that one
+equivalent itself: it keeps a mutant as a survivor when its own proof is
+undecided after its time limit, and in the clean rebuild of release 1.1
+that proof's log stops at 13.8 s without a result, while in the seventh run
+it ended proved in 16.9 s. One survivor stays a miss:
 `ocb_replay_log` can empty its dropped set on a later beat of a write, which
 differs only for a write that straddles a rollback, a case that the
 Interface document leaves open.
@@ -96,7 +100,7 @@ Interface document leaves open.
 | `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database; `make views-release` copies the text views into `views/`; `make picture` draws `build/ocb/route.png` |
 | `make floorplan-picture`, `make clock-picture` | `build/ocb/floorplan.png` (macros by use, fabric band, port groups, the four core_clk regions by their registers, trunk and gates) and `build/ocb/clock.png` (routed clock wires by region, io_clk and fab_clk), both drawn from the final database; copies are in `runs/` |
 | `make signoff` | the whole flow, then `signoff run signoff/ocb.toml` and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares, spare cells by region and kind with their reach, timing models; `make own-checks-selftest` runs each on a broken input |
+| `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares, spare cells by region and kind with their reach, timing models, the trunk rule's spacing; `make own-checks-selftest` runs each on a broken input |
 | `make mutant-proofs` | equivalence proofs of four mutants that survived the bench of release 1.1, each followed by a check on a copy that is not equivalent (about five minutes) |
 | `make ir-estimate` | static drop of a placed database from a power estimate, with drop maps; `make ir-estimate-selftest` feeds it a grid fed through the band alone |
 | `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
