@@ -155,6 +155,13 @@ are those of ``constraints/ocb_func.sdc``.
 other outputs are register outputs. The ports are timed with a
 ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load in both modes.
 
+Hold at the input ports has almost no margin beyond the 10 ps hold
+uncertainty. In release 1.2 at FF the worst input hold slack is +0.009 ps
+(``scan_in[0]``), +3.5 ps on io_clk (``ib_data[6]``) and +8.1 ps on the
+``ob_`` inputs, each against a minimum delay of zero counted as above. The
+data of each input at the top must therefore change no earlier than that
+clock arrival, or the top must add its own hold delay ahead of the pin.
+
 .. list-table:: Other ports
    :header-rows: 1
 
@@ -665,8 +672,8 @@ pairs, VSS to the west of VDD.
      - x 12.28 µm
    * - Straps
      - 14 VDD, 14 VSS
-   * - Static drop inside the block, seventh routed run
-     - VDD 1.74%, VSS 2.00% of 0.7 V, at 138.7 mW (estimate)
+   * - Static drop inside the block, release 1.2
+     - VDD 1.72%, VSS 1.99% of 0.7 V, at 138.1 mW (estimate)
 
 The power taken for the block's drop is 43 mW for the macros (estimates) and
 an allowance of 40 mW for the logic, 83 mW in all, until the workload run gives

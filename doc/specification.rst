@@ -761,7 +761,7 @@ into io_clk, 43 to 45 µm from their leaf, and five replay log flops 22 to
 24 µm from theirs. The extra buffer delays these sinks by about one buffer
 against the rest of their leaf.
 
-.. list-table:: Insertion and skew as built, sixth routed run, extracted (ps)
+.. list-table:: Insertion and skew as built, release 1.2, extracted (ps)
    :header-rows: 1
 
    * - Clock and region
@@ -772,72 +772,72 @@ against the rest of their leaf.
      - FF max
      - FF skew
    * - core_clk ingress
-     - 304.7
-     - 340.0
-     - 35.2
-     - 195.0
-     - 227.6
-     - 32.6
+     - 303.8
+     - 334.9
+     - 31.1
+     - 195.2
+     - 221.7
+     - 26.6
    * - core_clk hold
-     - 277.3
-     - 342.8
-     - 65.5
-     - 188.3
-     - 235.7
-     - 47.4
+     - 277.8
+     - 334.1
+     - 56.2
+     - 190.6
+     - 232.3
+     - 41.8
    * - core_clk release
-     - 296.6
-     - 337.7
-     - 41.1
-     - 187.9
-     - 225.7
-     - 37.8
+     - 294.8
+     - 325.5
+     - 30.7
+     - 187.1
+     - 215.7
+     - 28.6
    * - core_clk log
-     - 304.1
-     - 336.6
-     - 32.5
-     - 197.9
-     - 229.7
-     - 31.8
+     - 295.5
+     - 334.3
+     - 38.8
+     - 190.8
+     - 220.1
+     - 29.2
    * - core_clk ungated
-     - 307.2
-     - 333.7
-     - 26.5
-     - 199.5
-     - 216.2
-     - 16.7
+     - 309.3
+     - 332.9
+     - 23.5
+     - 199.1
+     - 218.3
+     - 19.1
    * - core_clk, all regions
-     - 277.3
-     - 342.8
-     - 65.5
-     - 187.9
-     - 235.7
-     - 47.8
+     - 277.8
+     - 334.9
+     - 57.1
+     - 187.1
+     - 232.3
+     - 45.2
    * - io_clk
-     - 212.5
-     - 256.1
-     - 43.6
-     - 141.3
-     - 170.2
-     - 29.0
+     - 213.2
+     - 258.4
+     - 45.2
+     - 141.1
+     - 172.1
+     - 31.0
    * - fab_clk
-     - 300.8
-     - 324.5
-     - 23.7
-     - 193.6
-     - 224.2
-     - 30.6
+     - 295.8
+     - 304.1
+     - 8.3
+     - 190.7
+     - 203.5
+     - 12.8
 
 The figures are late rise arrivals with the constraints' derates, from the
 trunk report (``make check-clock-report``) on the final database, and are
 the same in the shift mode. The gates stand 2.1 to 4.8 µm from the core_clk
-pin, with their clock at 17.7 ps at SS.
+pin, with their clock at 17.2 to 17.5 ps at SS in release 1.2.
 
 The two crossing trunks run north to south in the centre column, where no
 macro stands and the bus's M6 wires are the only horizontal neighbours. The
 log trunk is built on M7 and the release trunk on M5 (68.4 µm on M7 and
 67.8 µm on M5 in the seventh run's global route, the same layers as in every
-routed run before it). Global routing is given no M5 capacity in the column
+routed run before it, and 66.8 µm of each routed in release 1.2). Global routing is given no M5 capacity in the column
 inside the band, but it still takes M5 for the release trunk, whose buffers
 lie 1.5 µm west of the centre line. Both layers are legal there, and both
 trunks carry the trunk rule below.
@@ -1390,6 +1390,11 @@ activity, none of which the placed database has.
      - 1.74% (12.2 mV)
      - 2.00% (14.0 mV)
      - sign-off of the seventh routed run, at 138.7 mW
+   * - This one, release 1.2
+     - routed
+     - 1.72% (12.0 mV)
+     - 1.99% (13.9 mV)
+     - sign-off of the release block, at 138.1 mW
 
 Every figure is an estimate, since it rests on the SRAM figures and, on the
 placed database, on placement power. Before the strap offsets the worst

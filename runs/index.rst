@@ -165,10 +165,26 @@ typical-only views are estimates.
      - not routed globally
      - 0 router markers, base layers equal
      - 292,227 instances with fill, 42 of them test spares
+   * - Release 1.2, one ``make signoff`` from a clean checkout of 466e296
+     - GDS, ECO stage, full sign-off run (views of the seventh block committed, so ``rebuilt`` failed), then ``--release`` and ``--record`` at f32c47e
+     - core_clk +29.8, io_clk +96.6, fab_clk +75.2 (sign-off)
+     - 0
+     - core_clk +0.009 (FF, ``scan_in[0]``), io_clk +3.5, fab_clk +12.3
+     - 0 tracks, 0 in the band
+     - 0 router markers, signoff drc passed
+     - 132,587 placed cells, 16,754 µm² of cells, 60.3% with macros
+   * - Metal-only ECO trial on release 1.2, ``dv_data[0]`` inverted
+     - ECO route of 3 nets, GDS, base-layer check
+     - +29.8, worst clock (stage's analysis)
+     - 0
+     - +0.3, worst clock (stage's analysis, both corners in one session)
+     - not routed globally
+     - 0 router markers, base layers equal
+     - 294,235 instances with fill, spare_r0c01_inv2_1 used
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run and Metal-only ECO trial. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial and Release 1.2. Routed figures come from the flow's own extraction.

@@ -85,3 +85,8 @@ in runs/signoff.csv, and none is written for a change that is not released.
 The ``routing`` check notes that nets with a non-default rule were held to
 the LEF's spacing and not to the rule's, so the trunk rule's doubled spacing
 is judged by no check.
+
+The same change ran again on the block of release 1.2, with the same spare
+inverter, three nets routed, no other net changed and the 15 base layers
+equal (runs/release-1.2.rst). Its sign-off was not run there.
+The trunk rule's spacing is judged since then by ``make check-trunk-spacing``.

@@ -9,27 +9,23 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![floorplan of the seventh routed block: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
+![floorplan of release 1.2: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
 
 The routed wires are in `runs/route.png` and the clock trees by region in
-`runs/clock.png`, all three drawn from the seventh routed block.
+`runs/clock.png`, all three drawn from the block of release 1.2.
 
-**Status: release 1.1 is signed off; the base layout for release 1.2 is
-built but not yet released.** Release 1.1 (runs/release-1.1.rst) was rebuilt
-by one `make signoff NUM_CORES=12` from a clean checkout of 6f82c97 and ended
-in SIGNOFF PASS (runs/clean_rebuild.rst).
+**Status: release 1.2 is signed off.** Its release run,
+`signoff run signoff/ocb.toml --release` at f32c47e, ended in SIGNOFF PASS
+(30 passed), and the project's own checks passed on the same database.
 
-The seventh routed run (runs/seventh_route.rst) builds the next base
-layout, with 1,368 spare cells for metal-only changes, the clock trunk under
-a routing rule of its own and the power grid's new strap offsets. It was
-built stage by stage in a development build folder, and its
-`signoff run signoff/ocb.toml --record` and the project's own checks ran on
-that block (results below). A metal-only trial change on it
-(runs/metal_eco_trial.rst) routed three nets and kept every base layer. The
-release needs one `make signoff` from a clean checkout of the release
-commit, which has not been run: the development build routed its clock and
-detailed-route stages under the first, wider trunk rule, and connected the
-spares' supplies in its final stage, so a clean build will not equal it.
+Release 1.2 is the base layout for metal-only changes: 1,368 spare cells in
+72 clusters, the clock trunk of each clock routed under a rule of its own
+(double spacing on M4 to M7, double width on M6 and M7), and the power
+grid's new strap offsets. It was built by one `make signoff NUM_CORES=12`
+from a clean checkout of 466e296 (runs/release-1.2.rst). A metal-only trial
+change on it routed three nets, kept every other wire and every base layer,
+and is not released (runs/metal_eco_trial.rst, runs/release-1.2.rst).
+Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
 
 RTL freeze: commit fedc75f. The outline is fixed there: die 298.134 by
 150.120 µm, core 295.974 by 147.96 µm (43,792 µm²). An RTL change after
@@ -37,45 +33,39 @@ freeze needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from the seventh routed block (runs/seventh_route.rst): its
-`signoff run signoff/ocb.toml --record` and `make own-checks`, on the
-development build. That run ended in SIGNOFF FAIL with 29 checks passed and
-one failed: the fault check `log_macro_turned`, whose command, the floorplan
-check, already failed on the unfaulted copy. That copy's placed database
-predates the fix that connects the spares' supplies at placement
-(2,592 spare supply pins on no net there; the final database has them all
-connected). Every other check passed. Release 1.1's figures are in
-runs/clean_rebuild.rst.
+Figures are from the block of release 1.2: the sign-off run of its
+`make signoff` (built at 466e296), its release run at f32c47e, and
+`make own-checks` on the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted beats per core cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack, routed, both modes | 0 | func: +13.0 ps at SS, +152.5 ps at TT, +208.4 ps at FF; shift: +330.7 ps at SS | signoff slack |
-| Hold slack, routed, both modes | 0 | +2.3 ps at FF, +9.8 ps at TT, +14.1 ps at SS, the same in each mode | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 336.3 ps, fab_clk 304.2 ps, io_clk 246.3 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 55.0 / 43.8 ps, io_clk 31.6 / 22.7 ps, fab_clk 8.6 / 13.7 ps | `make check-clock-report` |
+| Setup slack, routed, both modes | 0 | func: +29.8 ps at SS, +156.8 ps at TT, +211.8 ps at FF; shift: +330.1 ps at SS; TNS 0 | signoff slack |
+| Hold slack, routed, both modes | 0 | +0.009 ps at FF (`scan_in[0]` to a scan input), +9.1 ps at TT, +17.2 ps at SS, the same in each mode; +7.6 ps at FF between registers; TNS 0 | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 334.9 ps, fab_clk 304.1 ps, io_clk 258.4 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 57.1 / 45.2 ps, io_clk 45.2 / 31.0 ps, fab_clk 8.3 / 12.8 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
 | core_clk flops behind a regional gate | 90% | 95.5% (11,382 of 11,916) | `make check-gated-share` |
-| SLVT share of cells | 28% | 18.5% (24,517 of 132,737) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 51.3 ps worst clock pin | signoff clocks |
-| Static IR drop per rail | 3% | VDD 1.74%, VSS 2.00% at 138.7 mW (estimate: SRAM power from the specification's figures); maps in `runs/drop_vdd.png`, `runs/drop_vss.png` | signoff ir |
+| SLVT share of cells | 28% | 18.3% (24,247 of 132,587) | `make check-slvt-share` |
+| Clock slew at TT | 60 ps | 51.5 ps worst clock pin | signoff clocks |
+| Static IR drop per rail | 3% | VDD 1.72%, VSS 1.99% at 138.1 mW (estimate: SRAM power from the specification's figures); maps in `runs/drop_vdd.png`, `runs/drop_vss.png` | signoff ir |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
-| Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.0 µm of each kind | `make check-spares` |
+| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 32 nets | `make check-trunk-spacing` |
+| Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.93 ps at SS and 0.89 ps at FF | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
-| `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.86 ps at SS and 0.84 ps at FF | `make check-model` |
 | Mutants and coverage | the specification's | pass: 93.3% of mutants, 90% in control logic | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of the seventh block (LEF, Liberty at SS and FF, SDC
+The hand-off text views of release 1.2 (LEF, Liberty at SS and FF, SDC
 of both modes at each corner) are committed in `views/` by `make views-release`, and
 sign-off compares them with those just built (`[[rebuilt]]`). Of the
 mutants that survived the bench, the one in the queue manager's refill
 request is caught by `+test=single_queue` and the one that keeps a pending
-bit of queue 5 in `ocb_ingress` by `+test=epochs`. In the seventh run's
+bit of queue 5 in `ocb_ingress` by `+test=epochs`. In the release block's
 mutant check four survive. `make mutant-proofs` proves three of them
 equivalent at their units' ports (runs/mutant_proofs.rst): the reset value
 of `ocb_hold_bank`'s staging flag, the missing reset of `ocb_checkpoint`'s
@@ -86,9 +76,26 @@ equivalent itself: it keeps a mutant as a survivor when its own proof is
 undecided after its time limit, and in the clean rebuild of release 1.1
 that proof's log stops at 13.8 s without a result, while in the seventh run
 it ended proved in 16.9 s. One survivor stays a miss:
-`ocb_replay_log` can empty its dropped set on a later beat of a write, which
-differs only for a write that straddles a rollback, a case that the
-Interface document leaves open.
+`ocb_replay_log` can empty its dropped set on a later beat of a write. A
+bounded proof finds it differing only when a write at or after the restart
+epoch straddles the rollback and the link's epochs then jump by more than
+127 (runs/mutant_proofs.rst), and the Interface document does not say
+whether such a write empties the set.
+
+What stays open on release 1.2:
+
+- Hold at FF has little margin. The worst hold slack, +0.009 ps, is the
+  path from `scan_in[0]` to a scan input against the port's minimum delay
+  of zero, and the worst between registers is +7.6 ps. Hold at the top
+  rests on the integrator's port drivers (Integration notes).
+- The trunk's coupling is not analysed, since the flow has no crosstalk
+  analysis. `make check-trunk-spacing` shows that the rule's spacing holds.
+- The metal-only stage has been tried with one spare inverter. A spare
+  flip-flop, whose clock pin must move onto a leaf, and a net that needs a
+  wider route window are untried, and the trial's sign-off ran on the
+  seventh block only.
+- The block was built once at twelve threads. Repeatability was shown for
+  release 1.1, not for this one.
 
 ## Use
 
@@ -104,6 +111,7 @@ Interface document leaves open.
 | `make mutant-proofs` | equivalence proofs of four mutants that survived the bench of release 1.1, each followed by a check on a copy that is not equivalent (about five minutes) |
 | `make ir-estimate` | static drop of a placed database from a power estimate, with drop maps; `make ir-estimate-selftest` feeds it a grid fed through the band alone |
 | `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
+| `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
 | `make model` | the two Murphi models of the protocol (outside CI, about four minutes) |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the routed block: the change file connects spare cells, only the changed nets are routed, and `build/metal_eco/` gets the database, DEF, GDS, SPEF and a timing report; `signoff/ocb_trial.toml` signs off the trial change |
