@@ -174,10 +174,10 @@ typical-only views are estimates.
      - 0 router markers, signoff drc passed
      - 132,587 placed cells, 16,754 µm² of cells, 60.3% with macros
    * - Metal-only ECO trial on release 1.2, ``dv_data[0]`` inverted
-     - ECO route of 3 nets, GDS, base-layer check
-     - +29.8, worst clock (stage's analysis)
+     - ECO route of 3 nets, GDS, base-layer check, trial sign-off (fails only where the change shows)
+     - +29.8, worst clock (stage's analysis and trial sign-off)
      - 0
-     - +0.3, worst clock (stage's analysis, both corners in one session)
+     - +0.009 at FF (trial sign-off); +0.3, worst clock (stage's analysis, both corners in one session)
      - not routed globally
      - 0 router markers, base layers equal
      - 294,235 instances with fill, spare_r0c01_inv2_1 used

@@ -88,5 +88,30 @@ is judged by no check.
 
 The same change ran again on the block of release 1.2, with the same spare
 inverter, three nets routed, no other net changed and the 15 base layers
-equal (runs/release-1.2.rst). Its sign-off was not run there.
+equal (runs/release-1.2.rst).
+
+Sign-off of the trial on release 1.2
+------------------------------------
+
+``signoff run signoff/ocb_trial.toml -j 3`` then judged that trial against
+the release block's ``final.odb`` (clean build of 466e296, checked out at
+f32c47e). It took 51 min 39 s at a peak of 13.8 GB, beside a clean build,
+and ended as on the seventh block::
+
+   PASS  frozen       7 of 7 items passed, 281 s
+   FAIL  equiv        5 of 6 items passed, 458 s
+   PASS  slack        36 of 36 items passed, 705 s
+   FAIL  rtl          4 of 6 items passed, 1419 s
+   PASS  routing      5 of 5 items passed, 1486 s
+   FAIL  gatesim      12 of 24 items passed, 1958 s
+   PASS  drc          3 of 3 items passed, 2658 s
+   SIGNOFF FAIL ocb_trial (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+The failures are the change showing, as above: ``dv_data[0]`` differs from
+the synthesized netlist and the RTL, every bench test fails at the first
+released block, and ``power`` and ``ir`` have no workload. The trial's
+setup and hold slack are those of the release block, +29.8 ps and
++0.009 ps. ``lock`` was not applicable because that checkout has no lock
+beside it. Compared with the seventh block's trial, it passed one check
+fewer for that reason alone.
 The trunk rule's spacing is judged since then by ``make check-trunk-spacing``.

@@ -219,7 +219,9 @@ runs/metal_eco_trial.rst (``eco/trial_invert.tcl``) on this block's
 The stage's analysis of the trial block reads +29.8 ps of setup and +0.3 ps
 of hold over both corners, with both loaded in one session, and the
 changed path to ``dv_data[0]`` keeps 491.0 ps. The trial's own sign-off
-(``signoff/ocb_trial.toml``) was not run on this block. The fault
+(``signoff/ocb_trial.toml``) ran on this block afterwards and failed only
+where the change shows, with 23 checks passed and the frozen base intact
+(runs/metal_eco_trial.rst). The fault
 ``base_cell_moved`` of the release run fails the base-layer check on a moved
 cell, as it must.
 

@@ -90,10 +90,10 @@ What stays open on release 1.2:
   rests on the integrator's port drivers (Integration notes).
 - The trunk's coupling is not analysed, since the flow has no crosstalk
   analysis. `make check-trunk-spacing` shows that the rule's spacing holds.
-- The metal-only stage has been tried with one spare inverter. A spare
-  flip-flop, whose clock pin must move onto a leaf, and a net that needs a
-  wider route window are untried, and the trial's sign-off ran on the
-  seventh block only.
+- The metal-only stage has been tried with one spare inverter, on the
+  seventh block and on the release block, each with its trial sign-off. A
+  spare flip-flop, whose clock pin must move onto a leaf, and a net that
+  needs a wider route window are untried.
 - The block was built once at twelve threads. Repeatability was shown for
   release 1.1, not for this one.
 
