@@ -181,10 +181,18 @@ typical-only views are estimates.
      - not routed globally
      - 0 router markers, base layers equal
      - 294,235 instances with fill, spare_r0c01_inv2_1 used
+   * - Clean rebuild of f91568b, one ``make signoff``
+     - GDS, ECO stage, full sign-off run, SIGNOFF PASS (31 passed)
+     - core_clk +29.8, io_clk +96.6, fab_clk +75.2 (sign-off)
+     - 0
+     - core_clk +0.009 (FF, ``scan_in[0]``), io_clk +3.5, fab_clk +12.3
+     - 0 tracks, 0 in the band
+     - 0 router markers, signoff drc passed
+     - 132,587 placed cells, the same database as release 1.2
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial and Release 1.2. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2 and Clean rebuild of release 1.2. Routed figures come from the flow's own extraction.

@@ -274,11 +274,8 @@ committed in ``views/`` and compared with the built ones by ``rebuilt``.
 Not checked
 -----------
 
-* The build ran once. Repeatability at twelve threads was shown for
-  release 1.1 (runs/clean_rebuild.rst) and not again here.
-* The release run was not followed by a second clean build of the release
-  commit. The release commit differs from the built one only in files that
-  no flow stage reads.
+* A second clean build, of f91568b, ended in SIGNOFF PASS and gave the
+  same databases and views (runs/clean_rebuild_1.2.rst).
 * Figures that rest on the SRAMs' typical-only views are estimates: the
   macros' timing, their power in the drop analysis, and the total power.
 * The trunk's coupling is not analysed, since the flow has no crosstalk

@@ -22,7 +22,10 @@ Release 1.2 is the base layout for metal-only changes: 1,368 spare cells in
 72 clusters, the clock trunk of each clock routed under a rule of its own
 (double spacing on M4 to M7, double width on M6 and M7), and the power
 grid's new strap offsets. It was built by one `make signoff NUM_CORES=12`
-from a clean checkout of 466e296 (runs/release-1.2.rst). A metal-only trial
+from a clean checkout of 466e296 (runs/release-1.2.rst). A second one, from
+a clean checkout of f91568b, ended in SIGNOFF PASS (31 passed) with the own
+checks passing, and gave the same databases and views
+(runs/clean_rebuild_1.2.rst). A metal-only trial
 change on it routed three nets, kept every other wire and every base layer,
 and is not released (runs/metal_eco_trial.rst, runs/release-1.2.rst).
 Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
@@ -94,8 +97,6 @@ What stays open on release 1.2:
   seventh block and on the release block, each with its trial sign-off. A
   spare flip-flop, whose clock pin must move onto a leaf, and a net that
   needs a wider route window are untried.
-- The block was built once at twelve threads. Repeatability was shown for
-  release 1.1, not for this one.
 
 ## Use
 
