@@ -275,3 +275,5 @@ include flow/ir.mk
 include flow/views.mk
 include formal/mutants.mk
 include flow/metal_eco.mk
+include flow/epochs.mk
+include flow/epochs_layout.mk

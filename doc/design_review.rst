@@ -435,3 +435,78 @@ it. Bench runs are named by their ``+test=`` argument.
      - A floorplan picture and a clock picture drawn from the final database
        by ``make floorplan-picture clock-picture``.
      - runs/floorplan.png, runs/clock.png
+
+Review of release 1.2: epochs that come round
+---------------------------------------------
+
+The Interface document, the reference model and the RTL of release 1.2 were
+read once against 8-bit serial epochs and links or queues that stay idle or
+stalled for 128 commits or more. Each finding was then run as a bench case on
+the RTL of release 1.2 and seen to fail there (runs/release-1.3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Commit 0x0A, then rollback C' 0x0A, R 0x0D puts 0x0B and 0x0C in both
+       links' dropped sets. Both links stay idle while commits take C 252
+       epochs on, to 0x09. An ``ob_`` write of 0x0B is then discarded with its
+       credits and never released, and an ``ib_`` write of 0x0B is replayed
+       on ``rp_`` at once. A set ended only at a packet at or after R.
+     - high
+     - Each epoch leaves a link's set at the first commit after which it
+       reads as after C again (Interface, Requests). The Interface states the
+       bound on every packet: it reaches the block before C passes its epoch
+       by 128.
+     - ``+test=epoch_wrap`` (single commits, jumps of 127, random jumps), the
+       serial epoch model
+   * - E2
+     - A flag per link that empties the whole set once C passes the last R
+       by 127 fixes E1 for one rollback only. Rollback R 0x0D, the link idle
+       while C reaches 0x88, a second rollback C' 0x88, R 0x8B, and at C 0x08
+       an ordinary write of 0x0B is discarded.
+     - high
+     - The rule of E1 per epoch, from a mask of the epochs between the old
+       and the new committed epoch, in ingress and in the replay log.
+     - ``+test=epoch_wrap`` (two rollbacks 124 and 126 epochs apart, a range
+       of 126 epochs), the serial epoch model
+   * - E3
+     - C 0x10, a paused queue holds the hold buffer, and a committed head
+       write of 0x10 waits for a free block. At C 0x91 it reads as 127
+       ahead, opens a slot and is held as uncommitted until C comes round.
+       The packets behind it in the receive buffer fare the same.
+     - high
+     - Each receive buffer entry keeps a committed and a dropped flag from
+       the cycle it is written (Specification, Rollback).
+     - ``+test=pause_wrap``
+   * - E4
+     - A log entry whose trim waits behind a replay group while ``rp_``
+       stalls reads as open after 128 commits. New writes join it, and a
+       later rollback replays committed writes.
+     - medium
+     - Each entry of the log's epoch table keeps a closed flag, and the write
+       in the intake register keeps its committed and dropped flags.
+     - ``+test=replay_stall``
+   * - E5
+     - The Specification's rollback section still said that a dropped range
+       ends at a packet of an epoch outside it, or at a later rollback.
+     - low
+     - The section states the rule of E1 once.
+     - reading
+   * - E6
+     - Writes that wait inside the inbound FIFO are decided only when they
+       reach its core end. If the log stays full while ``rp_`` stalls for 128
+       commits or more, such a write can be decided after C has passed its
+       epoch by 128.
+     - medium
+     - None in release 1.3. The Interface states that writes inside the FIFO
+       must reach its core end within the bound. A class kept for each FIFO
+       entry would read FIFO words across the crossing before they are
+       qualified.
+     - open

@@ -99,6 +99,23 @@ A reset of one domain alone is supported in mid-traffic, and its outcome is
 given in the Interface document, section Reset of one domain. The fab_clk domain has no reset, and
 ``fab_out`` is unknown for the first two fab_clk cycles after power-up.
 
+Epochs on the links
+-------------------
+
+The link partners and the checkpoint controller must keep the bounds that
+8-bit serial epochs put on every packet and write (Interface, Epochs and
+Requests). Release 1.3 changed these rules from release 1.2:
+
+* Every packet on ``ob_`` and every write on ``ib_`` reaches the block before
+  the committed epoch passes its epoch by 128. On ``ib_`` this holds for the
+  core end of the inbound FIFO, so a partner that keeps the FIFO full while
+  ``rp_`` is stalled for 128 commits or more is outside the rules.
+* A link's dropped set no longer ends at a packet of the re-execution. Each
+  epoch of a rollback's range leaves the set at the first commit that puts the
+  committed epoch 129 or more past it, on an idle link too.
+* A packet or write that waits inside the block keeps the outcome that it was
+  given when the block took it, however many commits pass while it waits.
+
 Ports and budgets
 -----------------
 

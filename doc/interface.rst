@@ -172,8 +172,10 @@ Epochs
 
 Epochs are 8-bit serial numbers. Epoch *e* is after epoch *c* when
 ``(e - c) mod 256`` lies between 1 and 127, and at or before it otherwise. The
-committed epoch *C* is the last one committed. A packet is handled by its epoch
-*e*:
+committed epoch *C* is the last one committed. Every packet and inbound write
+must reach the block before *C* passes its epoch by 128, and every epoch that a
+link sends is after *C* or at most 127 before it, because a serial number
+cannot be told apart from one 256 later. A packet is handled by its epoch *e*:
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +192,11 @@ committed epoch *C* is the last one committed. A packet is handled by its epoch
    * - after *C* while four other epochs are open
      - Held at the head of the receive buffer, with its credits, until a commit
        closes an epoch.
+
+A packet's outcome is decided when the block takes it from ``ob_``, and a
+packet that waits in the receive buffer keeps it while *C* moves. A packet of
+an open epoch becomes committed when a commit covers its epoch. A rollback
+discards the buffered packets of its dropped range.
 
 While *C* is unknown, after a core reset, no credit is returned, so no packet
 arrives.
@@ -329,12 +336,14 @@ epochs after *C'* and before *R* form the dropped range, and:
    of the dropped range is left in the log.
 
 Each link keeps its own dropped set of epochs. A rollback adds its dropped
-range to the set and keeps what an earlier rollback put there. The set is
-cleared when the link delivers a packet or write at or after the restart epoch
-*R* of the last rollback. The links keep their order, so every late packet of
-an abandoned execution comes before the first one at or after *R*. The
-controller never commits, or names as *C'*, an abandoned epoch, and epochs never
-decrease on a link within one execution.
+range to the set and keeps what an earlier rollback put there. An epoch leaves
+the set at the first commit after which it reads as after *C* again, that is
+once *C* is at least 129 past it. Because every packet and write reaches the
+block before *C* passes its epoch by 128, each late packet or write of a
+dropped epoch finds its epoch in the set, and the re-execution cannot use the
+number again until the epoch has left. The controller never commits, or names
+as *C'*, an abandoned epoch, and epochs never decrease on a link within one
+execution. Since *R* is after *C'*, a dropped range holds at most 126 epochs.
 
 The dropped set is tested before the committed epoch, on both links. A late
 packet of the dropped set is therefore discarded, and a late inbound write of
@@ -530,6 +539,12 @@ is handled by its epoch at the core end of the FIFO:
      - Logged until its epoch commits, then dropped.
    * - after *C* while four other epochs are open
      - Held at the core end of the FIFO until a commit closes an epoch.
+
+The outcome is decided when the write reaches the core end of the FIFO, and
+the write keeps it while it waits there and while it is in the log. A logged
+write of an open epoch is trimmed once a commit covers its epoch, however long
+the trim waits. Writes still inside the FIFO are decided only when they reach
+its core end, so they too must reach it before *C* passes their epoch by 128.
 
 While *C* is unknown the head write waits at the core end of the FIFO. The log
 holds 256 data beats and 128 writes. When either is full, the head write waits.

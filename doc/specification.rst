@@ -367,13 +367,32 @@ sequence is:
 #. The rollback-done response is sent once the queues are cut back and the
    replay has reached the end of the log's contents.
 
-The dropped range is kept on each link separately. It ends on a link when that
-link delivers a packet or write of an epoch outside it, or when a later
-rollback sets a new range. On ``ob_`` its packets are discarded. On ``ib_`` its
-writes may still be in the inbound FIFO, or crossing it, when the rollback is
-taken. They are logged when they reach the core end and replayed in arrival
-order behind the writes already in the log. The replayed writes at the head of
-the log count as one epoch in the log's window of four.
+Ingress and the replay log each keep a dropped set of 256 bits, one per epoch
+number. A rollback ORs its range into the set. On every commit, and on the
+commit that a rollback applies, the epochs that read as after the new committed
+epoch but not after the old one leave the set. For a move from C0 to C1 these
+are the epochs from C0 + 128 to C1 + 127, one bit each, taken from a mask that
+two thermometer decoders build from the two values. The old committed epoch is
+a register of each unit, loaded at every edge of its gated clock, and both
+gates open in the cycle after a commit is taken. A rollback's own commit and
+its range can meet in one update, and the range is applied after the clear. On
+``ob_`` the packets of the set are discarded. On ``ib_`` the writes of the set
+may still be in the inbound FIFO, or crossing it, when the rollback is taken.
+They are logged when they reach the core end and replayed in arrival order
+behind the writes already in the log. The replayed writes at the head of the
+log count as one epoch in the log's window of four.
+
+A packet or write keeps the outcome that it was given while it waits in the
+block, because an 8-bit comparison with the committed epoch turns over once
+128 commits have passed. Each entry of the receive buffer carries two flags,
+committed and dropped, set from its epoch when it is written. While it waits,
+committed is set once a commit covers the epoch, and dropped is set while a
+rollback is active if the epoch lies in its range. The head packet is decided
+from its flags and from the comparison in the same cycle. The log's intake
+register keeps the same two flags for the write that waits in it, and each
+entry of the log's table of open epochs keeps a closed flag that is set once a
+commit covers it. A closed entry is trimmed, takes no new writes, and is
+trimmed rather than replayed by a rollback.
 
 Commit latency
 --------------

@@ -161,8 +161,9 @@ check-spares-selftest: $(CHECK_DB)
 # The routing check holds rule nets to the technology's spacing only.
 CHECK_DEF ?= $(BUILD)/gds/ocb.def
 CHECK_LYT ?= $(BUILD)/gds/ocb.lyt
+CHECK_GDS ?= $(BUILD)/final.gds
 
-check-trunk-spacing: $(BUILD)/final.gds
+check-trunk-spacing: $(CHECK_GDS)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON_EXE) scripts/trunk_spacing.py $(CHECK_DEF) $(CHECK_LYT) > $(CHECK_DIR)/trunk_spacing.rpt; \
 	status=$$?; cat $(CHECK_DIR)/trunk_spacing.rpt; test $$status -eq 0
@@ -171,7 +172,7 @@ check-trunk-spacing: $(BUILD)/final.gds
 # sits beside the DEF, because the layer file finds its LEFs from there.
 TIGHT_DEF := $(dir $(CHECK_DEF))selftest_trunk_tight.def
 
-check-trunk-spacing-selftest: $(BUILD)/final.gds
+check-trunk-spacing-selftest: $(CHECK_GDS)
 	@mkdir -p $(SELFTEST)
 	sed 's/^\( *+ LAYER M6 WIDTH [0-9]* SPACING \)[0-9]*/\1100/' $(CHECK_DEF) > $(TIGHT_DEF)
 	grep -q '+ LAYER M6 WIDTH [0-9]* SPACING 100$$' $(TIGHT_DEF)

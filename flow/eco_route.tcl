@@ -37,6 +37,7 @@ set windows [lmap net $nets {pin_window [list $net] $eco_route_margin}]
 foreach name $changed window $windows {
   puts "eco route: $name, window [lmap value $window {expr {$value / 1000.0}}] um"
 }
+set bins [window_bins $windows]
 set wires [def_wires $work/edited.def]
 set held 0
 set copies 0
@@ -44,7 +45,7 @@ set shapes 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || $name in $changed} continue
-  if {[dict exists $wires $name] && [text_overlaps [dict get $wires $name] $windows]} {
+  if {[dict exists $wires $name] && [text_overlaps [dict get $wires $name] $bins]} {
     incr shapes [hold_wire $net [dict get $wires $name]]
     incr copies
   }
@@ -60,15 +61,8 @@ set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set kept 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set near 0
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
-      set near 1
-      break
-    }
-  }
-  if {$near} {
+  if {[box_overlaps $bins [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]} {
     incr kept
   } else {
     odb::dbInst_destroy $inst
@@ -82,7 +76,8 @@ foreach net [$block getNets] {
 puts "eco route: $kept cells and [llength [$block getNets]] nets kept in the scratch block"
 
 global_route -allow_congestion -verbose
-detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $eco_route_passes -verbose 1
+set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : $eco_route_passes}]
+detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
 
 set markers 0
 set file [open $work/route_drc.rpt]

@@ -62,7 +62,40 @@ proc def_wires {def_file} {
   return $wires
 }
 
-proc text_overlaps {text windows} {
+# Windows by the 5 um bins that they cover, so that a box is tested only
+# against the windows of its own bins. Changes of hundreds of nets take
+# hours without them.
+proc window_bins {windows} {
+  set bin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set bins [dict create size $bin]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend bins "$i $j" $window
+      }
+    }
+  }
+  return $bins
+}
+
+proc box_overlaps {bins left bottom right top} {
+  set bin [dict get $bins size]
+  for {set i [expr {$left / $bin}]} {$i <= $right / $bin} {incr i} {
+    for {set j [expr {$bottom / $bin}]} {$j <= $top / $bin} {incr j} {
+      if {![dict exists $bins "$i $j"]} continue
+      foreach window [dict get $bins "$i $j"] {
+        lassign $window x0 y0 x1 y1
+        if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc text_overlaps {text bins} {
   foreach element [lrange [split [string map {NEW \x01} $text] \x01] 1 end] {
     set xs {}
     set ys {}
@@ -75,15 +108,9 @@ proc text_overlaps {text windows} {
         lappend ys $y
       }
     }
-    set left [tcl::mathfunc::min {*}$xs]
-    set right [tcl::mathfunc::max {*}$xs]
-    set bottom [tcl::mathfunc::min {*}$ys]
-    set top [tcl::mathfunc::max {*}$ys]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
-        return 1
-      }
+    if {[box_overlaps $bins [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]} {
+      return 1
     }
   }
   return 0
@@ -95,6 +122,7 @@ proc text_overlaps {text windows} {
 proc hold_wire {net text} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  set rule [$net getNonDefaultRule]
   set swire [odb::dbSWire_create $net ROUTED]
   set count 0
   set tokens [regexp -all -inline {\S+} $text]
@@ -103,7 +131,15 @@ proc hold_wire {net text} {
     set token [lindex $tokens $index]
     if {$token eq "NEW"} {
       set layer [$tech findLayer [lindex $tokens [incr index]]]
-      set half [expr {[$layer getWidth] / 2}]
+      set width [$layer getWidth]
+      # a segment of a net with a non-default rule takes the rule's width
+      # unless it is marked TAPER
+      if {[lindex $tokens [expr {$index + 1}]] eq "TAPER"} {
+        incr index
+      } elseif {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+        set width [[$rule getLayerRule $layer] getWidth]
+      }
+      set half [expr {$width / 2}]
       set previous {}
     } elseif {$token eq "("} {
       set x [lindex $tokens [incr index]]

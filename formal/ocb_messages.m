@@ -50,7 +50,6 @@ var
   open: mask_t;
   rollback: rollback_state_t;
   restart: epoch_t;
-  latest_restart: epoch_t;
   ob_dropped: mask_t;
   ib_dropped: mask_t;
 
@@ -60,7 +59,9 @@ var
   length: array [queue_t] of length_t;
   releasing: block_t;
 
--- serial comparison without wrap-around
+-- Serial comparison without wrap-around. No epoch reads as after C again, so
+-- an epoch never leaves a dropped set here, and the serial epoch model checks
+-- when it does.
 function at_or_before(e: epoch_t; c: epoch_t): boolean;
 begin
   return e <= c;
@@ -183,7 +184,6 @@ startstate
   undefine current;
   rollback := idle;
   undefine restart;
-  latest_restart := 0;
   undefine contents;
   undefine list;
   for q: queue_t do length[q] := 0; endfor;
@@ -240,7 +240,6 @@ ruleset c: epoch_t do
   begin
     committed := c;
     restart := execution + 1;
-    latest_restart := restart;
     for e: epoch_t do
       if e > c & e < restart then
         abandoned[e] := true;
@@ -290,11 +289,6 @@ begin
     if !at_or_before(e, current) then open[e] := true; endif;
   else
     return;
-  endif;
-
-  -- late packets end at the first one of the new execution
-  if e >= latest_restart then
-    for x: epoch_t do ob_dropped[x] := false; endfor;
   endif;
 end;
 
@@ -395,10 +389,6 @@ begin
     open[e] := true;
   else
     return;
-  endif;
-
-  if e >= latest_restart then
-    for x: epoch_t do ib_dropped[x] := false; endfor;
   endif;
 end;
 

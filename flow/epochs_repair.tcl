@@ -1,0 +1,185 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/eco_settings.tcl
+source [file dirname [info script]]/eco_wires.tcl
+source [file dirname [info script]]/report.tcl
+read_db $::env(INPUT_DB)
+source [file dirname [info script]]/common.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set work $::env(WORK_DIR)
+set reports $work/reports
+set_dont_use $dont_use_cells
+
+# The route stage's extraction, for each corner. Nets that the repair
+# changes are estimated from placement.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
+}
+report_slack $reports/repair_before.rpt
+
+# cells and nets as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Only the new cells and the new nets may change. Every other cell and net
+# is marked dont-touch for the repair, and its own mark is restored after.
+set file [open $::env(NEW_CELLS)]
+set new_cells [lsearch -all -inline -not [split [read $file] \n] {}]
+close $file
+set new_nets [dict create]
+set file [open $reports/place_nets.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+new\M} $line -> name]} {
+    dict set new_nets $name 1
+  }
+}
+close $file
+set marks [dict create]
+foreach inst [$block getInsts] {
+  dict set marks $inst [$inst isDoNotTouch]
+  $inst setDoNotTouch [expr {[$inst getName] ni $new_cells}]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set marks $net [$net isDoNotTouch]
+  $net setDoNotTouch [expr {![dict exists $new_nets [$net getName]]}]
+}
+puts "epochs repair: [llength $new_cells] cells and [dict size $new_nets] nets open to the repair"
+
+repair_design -slew_margin $eco_slew_margin -verbose
+# Buffer removal builds its trees from the global route of the released
+# block and stopped the first trial with signal 11 in
+# GlobalRouter::getPinGridPositions, so setup takes the moves of the eco
+# stage, which need no tree.
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -verbose
+# A hold buffer on a new net may sit in front of a released cell's pin, so
+# the released cells on new nets are opened for the hold repair, which adds
+# buffers and resizes nothing. The check below still fails on any released
+# cell that changed.
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $new_nets [$net getName]]} {
+      $inst setDoNotTouch 0
+      break
+    }
+  }
+}
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Resized and inserted cells are legalized around every routed cell that
+# kept its master and place.
+set status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]
+      && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+check_placement -verbose
+
+dict for {object mark} $marks {
+  $object setDoNotTouch $mark
+}
+
+# cells that the repair added or changed
+set added [dict create]
+set changed_cells [dict create]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $routed $name]} {
+    dict incr added [[$inst getMaster] getName]
+    dict set changed_cells $name 1
+  } elseif {[dict get $routed $name] ne $now} {
+    dict set changed_cells $name 1
+    if {$name ni $new_cells} {
+      lappend moved "$name [dict get $routed $name] now $now"
+    }
+  }
+}
+if {[llength $moved] > 0} {
+  error "epochs repair: [llength $moved] released cells changed: [lrange $moved 0 4]"
+}
+set report [open $reports/repair_cells.rpt w]
+puts $report "[dict size $changed_cells] cells added or changed by the repair, none of them released"
+dict for {master count} $added {
+  puts $report [format "%-28s %6d added" $master $count]
+}
+close $report
+
+# nets to route again: pins changed, or on a cell that changed
+set reroute {}
+set reasons {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {![dict exists $routed_pins $name]} {
+    set reason "new in the repair"
+  } elseif {[dict get $routed_pins $name] ne $pins} {
+    set reason "pins changed in the repair"
+  } else {
+    set reason ""
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set reason "cell resized or moved in the repair"
+        break
+      }
+    }
+    if {$reason eq ""} continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength $pins] < 2} continue
+  lappend reroute $name
+  lappend reasons [format "%-48s %s" $name $reason]
+}
+set report [open $reports/repair_nets.rpt w]
+puts $report [join $reasons \n]
+close $report
+puts "epochs repair: [llength $reroute] nets to route again"
+
+# timing on extraction and placement estimates
+proc annotate_parasitics {} {
+  global block routed_pins reroute
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
+  }
+  foreach name $reroute {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+annotate_parasitics
+report_slack $reports/repair_estimate.rpt {slow max slow min fast max fast min}
+
+write_db $::env(OUTPUT_DB)
+file mkdir $work/route_repair
+write_def $work/route_repair/edited.def
+set file [open $work/route_repair/changed_nets.txt w]
+puts $file [join $reroute \n]
+close $file

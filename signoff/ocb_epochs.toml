@@ -1,0 +1,100 @@
+include = "signoff/ocb.limits.toml"
+design = "eco/design.json"
+
+# Release 1.3: the functional ECO on the block of release 1.2 (flow/epochs.mk).
+# The RTL and bench are the patched copy that make builds from eco/epochs.patch.
+
+[files]
+synth = "build/epochs/synth/synth.v"
+odb = "build/epochs/layout/final.odb"
+gds = "build/epochs/layout/ocb.gds"
+
+# What the ECO keeps of release 1.2. The cells that the change removed and
+# the flops that it added are listed under except, by the names that the
+# check prints.
+[frozen]
+start = "build/ocb/final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a functional ECO on the placed and routed block of release 1.2"
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["macros/fakeram7_128x64.v"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ocb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are replaced by scan flops at the floorplan and the chains are stitched after global placement"
+
+# fields that the Interface document leaves free
+[[allow]]
+what = "constant_output"
+names = ["ck_rsp_data[16]", "ck_rsp_data[17]", "ck_rsp_data[18]", "ck_rsp_data[19]", "ck_rsp_data[20]", "ck_rsp_data[21]", "ck_rsp_data[22]", "ck_rsp_data[23]", "ck_rsp_data[24]", "ck_rsp_data[25]", "ck_rsp_data[26]"]
+reason = "bits 26:16 of every ck_ response carry no field and are sent as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["ck_rsp_data[30]", "ck_rsp_data[31]"]
+reason = "the response types are 1 to 3, so the two upper bits of the type field are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ck_req_data[16]", "ck_req_data[17]", "ck_req_data[18]", "ck_req_data[19]", "ck_req_data[20]", "ck_req_data[21]", "ck_req_data[22]", "ck_req_data[23]", "ck_req_data[24]", "ck_req_data[25]", "ck_req_data[26]", "ck_req_data[27]"]
+reason = "bits 27:16 of a ck_ request carry no field and are ignored"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*fifo.wr_gray", "*fifo.rd_gray", "*fifo.wr_binary", "*fifo.rd_binary"]
+stages = 3
+reason = "Gray pointers of the outbound and inbound asynchronous FIFOs, each into a three-stage ocb_sync. Synthesis merges the top Gray bit with the equal binary bit."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows full"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "io_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "outside reset pins, each into the three-stage ocb_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage", "u_io_reset.stage", "u_core_reset_to_io.stage", "u_io_reset_to_core.stage"]
+stages = 3
+reason = "synchronized core_rst and io_rst, each carried into the other domain and back by three-stage ocb_sync chains"
+
+# static drop
+# The supplies are fed over every M9 strap of the block, which stands for the
+# chip grid above it. The drop of the chip grid itself is not counted.
+[power]
+workload = "test=workload"
+
