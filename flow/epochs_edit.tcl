@@ -1,5 +1,8 @@
 read_db $::env(BASE_DB)
 
+# released nets with this many new loads or more give them a buffer
+set epochs_split_loads 3
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set new_cells {}
@@ -363,6 +366,42 @@ foreach {header members} $chains {
   }
 }
 close $chain_file
+
+# New loads on a released net hang off a buffer of their own, so that the
+# released driver keeps its load and master, and the repair can build a tree
+# for them. The first placement put 423 loads on one released reset flop.
+set split 0
+set new_set [dict create]
+foreach name $new_cells {
+  dict set new_set $name 1
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[string match "eco_*" [$net getName]] || [string match "*/eco_*" [$net getName]]
+      || [string match "clknet_*" [$net getName]]} continue
+  set new_loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[dict exists $new_set [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] < $epochs_split_loads || $driver eq "" || [dict exists $new_set [$driver getName]]} continue
+  incr eco_count
+  set unit [lindex [split [$driver getName] /] 0]
+  set buffer [add_cell "$unit/eco_split$eco_count" BUFx4f_ASAP7_75t_SL]
+  set branch [new_net "$unit/eco_split${eco_count}_y"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  incr split
+}
+puts "epochs edit: $split released nets give their new loads a buffer"
 
 # nets that lost every pin
 set empty 0

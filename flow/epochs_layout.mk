@@ -10,7 +10,7 @@ EPOCHS_LAYOUT_ENV = WORK_DIR=$(EPOCHS_LAYOUT) NEW_CELLS=$(EPOCHS_NEW_CELLS) BASE
 	BASE_SPEF=$(EPOCHS_BASE)/eco.spef BASE_DEF=$(EPOCHS_BASE)/gds/ocb.def
 EPOCHS_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(EPOCHS_LAYOUT)/reports/timing_$(mode)_$(corner).rpt))
 
-.PHONY: epochs-layout epochs-layout-trial
+.PHONY: epochs-layout epochs-layout-trial epochs-final
 
 $(EPOCHS_LAYOUT)/placed.odb: $(EPOCHS_EDITED_DB) $(EPOCHS_NEW_CELLS) $(EPOCHS_BASE)/final.odb $(EPOCHS_BASE)/eco.spef \
 		$(SDC_FLOW) $(SDC_FUNC) $(ROUTE_TCL) flow/eco_settings.tcl flow/eco_wires.tcl flow/epochs_place.tcl
@@ -47,6 +47,8 @@ $(EPOCHS_TIMING): $(EPOCHS_LAYOUT)/reports/timing_%.rpt: $(EPOCHS_LAYOUT)/final.
 		SPEF_FILE=$(EPOCHS_LAYOUT)/ocb_$(lastword $(subst _, ,$*)).spef \
 		TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/timing_$*.log flow/epochs_timing.tcl
+
+epochs-final: $(EPOCHS_LAYOUT)/final.odb $(EPOCHS_LAYOUT)/ocb.gds
 
 epochs-layout: $(EPOCHS_LAYOUT)/ocb.gds $(EPOCHS_TIMING)
 	@cd $(EPOCHS_LAYOUT)/reports && head -1 cells_moved.rpt && cat cells_added.rpt repair_cells.rpt && \

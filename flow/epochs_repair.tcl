@@ -50,38 +50,93 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set marks [dict create]
-foreach inst [$block getInsts] {
-  dict set marks $inst [$inst isDoNotTouch]
-  $inst setDoNotTouch [expr {[$inst getName] ni $new_cells}]
+set new_set [dict create]
+foreach name $new_cells {
+  dict set new_set $name 1
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set marks $net [$net isDoNotTouch]
   $net setDoNotTouch [expr {![dict exists $new_nets [$net getName]]}]
 }
-puts "epochs repair: [llength $new_cells] cells and [dict size $new_nets] nets open to the repair"
 
-repair_design -slew_margin $eco_slew_margin -verbose
-# Buffer removal builds its trees from the global route of the released
-# block and stopped the first trial with signal 11 in
-# GlobalRouter::getPinGridPositions, so setup takes the moves of the eco
-# stage, which need no tree.
-repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -verbose
-# A hold buffer on a new net may sit in front of a released cell's pin, so
-# the released cells on new nets are opened for the hold repair, which adds
-# buffers and resizes nothing. The check below still fails on any released
-# cell that changed.
+# Released cells with a pin on a new net are opened for the repairs that only
+# add buffers, so that a buffer can sit in front of them. For the setup
+# repair, which resizes, every released cell is closed. The check below still
+# fails on any released cell that changed.
+set boundary {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
+  dict set marks $inst [$inst isDoNotTouch]
+  if {[dict exists $new_set [$inst getName]]} {
+    $inst setDoNotTouch 0
+    continue
+  }
+  $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [dict exists $new_nets [$net getName]]} {
-      $inst setDoNotTouch 0
+      lappend boundary $inst
       break
     }
   }
 }
+proc open_boundary {open} {
+  foreach inst $::boundary {
+    $inst setDoNotTouch [expr {!$open}]
+  }
+}
+puts "epochs repair: [llength $new_cells] cells and [dict size $new_nets] nets open to the repair,\
+  [llength $boundary] released cells on new nets"
+
+open_boundary 1
+repair_design -slew_margin $eco_slew_margin -verbose
+open_boundary 0
+
+# Resizing a new cell reconnects its pins, which a dont-touch released net
+# refuses (ODB-0373), so released nets are open from here on and the
+# released cells alone are closed.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net setDoNotTouch 0
+  }
+}
+# A released cell that a repair resized gets its master back.
+proc restore_masters {} {
+  set restored 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::routed $name] || [dict exists $::new_set $name]} continue
+    set master [lindex [dict get $::routed $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts "epochs repair: $restored released cells given their masters back"
+}
+
+# Setup first with every cell open, since OpenROAD refuses a buffer in front
+# of a dont-touch load (RSZ-3009). Buffer removal is left out: it builds its
+# trees from the global route of the released block and stopped the first
+# trial with signal 11. The released cells that it resized then get their
+# masters back, and a second pass resizes new cells alone.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,sizedown,vt_swap,buffer -verbose
+restore_masters
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [expr {![dict exists $new_set [$inst getName]]}]
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,sizedown,vt_swap -verbose
+
+# Hold adds buffers and resizes nothing, so every cell is open.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+restore_masters
 
 # Resized and inserted cells are legalized around every routed cell that
 # kept its master and place.
@@ -99,6 +154,7 @@ dict for {inst placement} $status {
   $inst setPlacementStatus $placement
 }
 check_placement -verbose
+
 
 dict for {object mark} $marks {
   $object setDoNotTouch $mark

@@ -98,3 +98,58 @@ reason = "synchronized core_rst and io_rst, each carried into the other domain a
 [power]
 workload = "test=workload"
 
+[[fault]]
+name = "clock_gate_far"
+build = "CHECK_DB=build/epochs/layout/final.odb OUTPUT_DB=build/epochs/layout/final.odb openroad -exit -no_init -threads 1 tests/faults/clock_gate_far.tcl"
+command = "make -o build/epochs/layout/final.odb NUM_CORES=1 check-clock-report-slow-func CHECK_DB=build/epochs/layout/final.odb CHECK_CHAINS=build/epochs/scan_chains.txt CHECK_SPEF_slow=build/epochs/views/ocb_slow.spef CHECK_SPEF_fast=build/epochs/views/ocb_fast.spef CHECK_DIR=build/epochs/checks VIEWS=build/epochs/views MODEL_CHECK_DB=build/epochs/layout/final.odb MODEL_CHECK_DIR=build/epochs/checks/model"
+says = "from the core_clk pin, above 20 um"
+needs = ["build/epochs/views/ocb_slow.spef", "build/epochs/scan_chains.txt"]
+
+[[fault]]
+name = "hold_region_ungated"
+build = "CHECK_DB=build/epochs/layout/final.odb OUTPUT_DB=build/epochs/layout/final.odb openroad -exit -no_init -threads 1 tests/faults/hold_region_ungated.tcl"
+command = "make -o build/epochs/layout/final.odb NUM_CORES=1 check-gated-share CHECK_DB=build/epochs/layout/final.odb CHECK_CHAINS=build/epochs/scan_chains.txt CHECK_SPEF_slow=build/epochs/views/ocb_slow.spef CHECK_SPEF_fast=build/epochs/views/ocb_fast.spef CHECK_DIR=build/epochs/checks VIEWS=build/epochs/views MODEL_CHECK_DB=build/epochs/layout/final.odb MODEL_CHECK_DIR=build/epochs/checks/model"
+says = "below 90%"
+
+[[fault]]
+name = "slvt_queue_manager"
+build = "CHECK_DB=build/epochs/layout/final.odb OUTPUT_DB=build/epochs/layout/final.odb openroad -exit -no_init -threads 1 tests/faults/slvt_queue_manager.tcl"
+command = "make -o build/epochs/layout/final.odb NUM_CORES=1 check-slvt-share CHECK_DB=build/epochs/layout/final.odb CHECK_CHAINS=build/epochs/scan_chains.txt CHECK_SPEF_slow=build/epochs/views/ocb_slow.spef CHECK_SPEF_fast=build/epochs/views/ocb_fast.spef CHECK_DIR=build/epochs/checks VIEWS=build/epochs/views MODEL_CHECK_DB=build/epochs/layout/final.odb MODEL_CHECK_DIR=build/epochs/checks/model"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "CHECK_DB=build/epochs/layout/final.odb OUTPUT_DB=build/epochs/layout/final.odb openroad -exit -no_init -threads 1 tests/faults/scan_chain_cut.tcl"
+command = "make -o build/epochs/layout/final.odb NUM_CORES=1 check-scan-shift CHECK_DB=build/epochs/layout/final.odb CHECK_CHAINS=build/epochs/scan_chains.txt CHECK_SPEF_slow=build/epochs/views/ocb_slow.spef CHECK_SPEF_fast=build/epochs/views/ocb_fast.spef CHECK_DIR=build/epochs/checks VIEWS=build/epochs/views MODEL_CHECK_DB=build/epochs/layout/final.odb MODEL_CHECK_DIR=build/epochs/checks/model"
+says = "FAIL chain 11: the pattern driven into scan_in[11] never appears at scan_out[11]"
+
+[[fault]]
+name = "rp_valid_unknown"
+build = "CHECK_DB=build/epochs/layout/final.odb OUTPUT_DB=build/epochs/layout/final.odb openroad -exit -no_init -threads 1 tests/faults/rp_valid_unknown.tcl"
+command = "make -o build/epochs/layout/final.odb NUM_CORES=1 check-four-state CHECK_DB=build/epochs/layout/final.odb CHECK_CHAINS=build/epochs/scan_chains.txt CHECK_SPEF_slow=build/epochs/views/ocb_slow.spef CHECK_SPEF_fast=build/epochs/views/ocb_fast.spef CHECK_DIR=build/epochs/checks VIEWS=build/epochs/views MODEL_CHECK_DB=build/epochs/layout/final.odb MODEL_CHECK_DIR=build/epochs/checks/model"
+says = "FAIL four_state: a control output is unknown in 300 cycles after reset"
+
+[[fault]]
+name = "log_macro_turned"
+build = "CHECK_DB=build/ocb/place.odb OUTPUT_DB=build/ocb/place.odb openroad -exit -no_init -threads 1 tests/faults/log_macro_turned.tcl"
+command = "make -o build/ocb/place.odb NUM_CORES=1 check-floorplan"
+says = "FAIL  u_replay_log/u_data_low/u_macro and u_replay_log/u_data_high/u_macro face their channel"
+needs = ["build/ocb/place.odb", "build/ocb/floorplan.odb"]
+
+# The reference is removed first: with the damaged model held old by -o,
+# make would otherwise keep a reference that an earlier block left behind.
+[[fault]]
+name = "model_setup_shifted"
+build = "tclsh tests/cases/model_damage.tcl build/epochs/views/ocb_slow.lib build/epochs/views/ocb_slow.lib shift"
+command = "rm -f build/epochs/checks/model/reference_slow.txt && make -o build/epochs/views/ocb_slow.lib NUM_CORES=1 check-model-slow CHECK_DB=build/epochs/layout/final.odb CHECK_CHAINS=build/epochs/scan_chains.txt CHECK_SPEF_slow=build/epochs/views/ocb_slow.spef CHECK_SPEF_fast=build/epochs/views/ocb_fast.spef CHECK_DIR=build/epochs/checks VIEWS=build/epochs/views MODEL_CHECK_DB=build/epochs/layout/final.odb MODEL_CHECK_DIR=build/epochs/checks/model"
+says = "FAIL setup ob_valid core_clk rise"
+needs = ["build/epochs/views/ocb_slow.lib", "build/epochs/views/ocb_slow.spef", "build/epochs/layout/final.odb"]
+
+# The base-layer check compares the changed block's GDS with its copy among
+# the views, in which the hold gate has been moved by one site.
+[[fault]]
+name = "base_cell_moved"
+build = "${PYTHON_EXE:-python3} tests/faults/base_cell_moved.py build/epochs/views/ocb.gds build/epochs/views/ocb.gds"
+command = "make -o build/epochs/layout/ocb.gds -o build/epochs/views/ocb.gds check-base-layers BASE_LAYERS_REFERENCE=build/epochs/layout/ocb.gds BASE_LAYERS_GDS=build/epochs/views/ocb.gds"
+says = "FAIL base layers: well 1/0"
+needs = ["build/epochs/layout/ocb.gds", "build/epochs/views/ocb.gds"]
