@@ -254,7 +254,7 @@ clock-picture: $(BUILD)/clock.png
 # SIGNOFF_CONFIG=signoff/ocb.toml SIGNOFF_TARGETS="final views"
 # OWN_CHECKS=own-checks signs off the base alone.
 SIGNOFF_CONFIG ?= signoff/ocb_epochs.toml
-SIGNOFF_TARGETS ?= epochs-final epochs-views
+SIGNOFF_TARGETS ?= epochs-final epochs-views build/epochs/frozen_except.toml
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= epochs-own-checks
 signoff: $(SIGNOFF_TARGETS)

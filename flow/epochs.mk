@@ -61,6 +61,14 @@ $(EPOCHS)/new_cells.txt $(EPOCHS)/scan_chains.txt $(EPOCHS)/new_flop_leaves.txt:
 
 epochs-edit: $(EPOCHS)/edited.odb
 
+# the cells that the ECO removed and the flops that it added, which the
+# sign-off configuration lists under [frozen] except
+$(EPOCHS)/frozen_except.toml: $(EPOCHS)/edited.odb $(EPOCHS)/base_nets.txt scripts/frozen_except.py flow/epochs_names.tcl
+	BASE_DB=$(EPOCHS)/edited.odb NET_LIST=$(EPOCHS)/edited_nets.txt INST_LIST=$(EPOCHS)/edited_insts.txt \
+		$(OPENROAD) -log $(EPOCHS)/edited_names.log flow/epochs_names.tcl
+	$(PYTHON_EXE) scripts/frozen_except.py $(EPOCHS)/base_insts.txt $(EPOCHS)/edited_insts.txt \
+		$(EPOCHS)/new_cells.txt $@
+
 # hand-off views of the changed block, each corner and mode in a session
 # of its own, as for the base
 EPOCHS_VIEWS := $(EPOCHS)/views

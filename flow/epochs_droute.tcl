@@ -9,6 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set work $::env(WORK_DIR)
 set reports $work/reports
 file mkdir $reports
+set epochs_congestion_iterations 10
+# reports are named after the round of routing
+set tag [expr {[info exists ::env(ROUTE_TAG)] ? $::env(ROUTE_TAG) : "droute"}]
 
 # Detailed route on the block itself. The scratch route of the metal-only
 # stage holds every other net as special wiring, and with the 19,906 nets of
@@ -39,7 +42,13 @@ foreach net [$block getNets] {
 }
 puts "epochs route: [llength $unrouted] nets to route, [dict size $before] nets with wires"
 
-global_route -allow_congestion -verbose -congestion_report_file $reports/droute_congestion.rpt
+# Every net gets a global route, also the nets that keep their wires, whose
+# guides the detailed router then drops. The incremental global route, from
+# the guides of release 1.2, rerouted none of the nets without wires. Extra
+# iterations are capped, because the router leaves the remaining overflow to
+# the detailed route of the new nets.
+global_route -congestion_iterations $epochs_congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $reports/${tag}_congestion.rpt
 
 set kept_guides [dict create]
 foreach net [$block getNets] {
@@ -58,11 +67,11 @@ foreach net [$block getNets] {
 # A pin without an access point (DRT-1231) stops the router, also on a net
 # that kept its wires. That net loses its wires and gets its guides back.
 set attempt 0
-file delete $reports/droute_drc.rpt
+file delete $reports/${tag}_drc.rpt
 while 1 {
-  set route_log $reports/droute_[incr attempt].log
+  set route_log $reports/${tag}_[incr attempt].log
   utl::redirectFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $reports/droute_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1} message]
   utl::redirectFileEnd
   set file [open $route_log]
   set lines [read $file]
@@ -94,7 +103,7 @@ while 1 {
     puts "epochs route: wires of $name removed, DRT-1231 at $pin"
   }
 }
-check_antennas -report_file $reports/droute_antennas.rpt
+check_antennas -report_file $reports/${tag}_antennas.rpt
 set open_nets [lmap net [$block getNets] {
   expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
         ? [$net getName] : [continue]}
@@ -113,7 +122,7 @@ foreach net [$block getNets] {
     lappend moved $name
   }
 }
-set report [open $reports/droute_nets.rpt w]
+set report [open $reports/${tag}_nets.rpt w]
 puts $report "[llength $unrouted] nets routed that had no wires, [llength $moved] nets with wires moved by the router"
 foreach name $moved {
   puts $report "moved $name"

@@ -31,8 +31,18 @@ $(EPOCHS_LAYOUT)/routed.odb: $(EPOCHS_LAYOUT)/repaired.odb flow/epochs_droute.tc
 	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/route.log flow/epochs_droute.tcl
 
+# A second round on the extracted parasitics of the route: repair of the new
+# cells and route of the nets that the repair changed.
+$(EPOCHS_LAYOUT)/repaired_routed.odb: $(EPOCHS_LAYOUT)/routed.odb flow/epochs_repair.tcl
+	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPAIR_TAG=route_repair \
+		$(OPENROAD) -log $(EPOCHS_LAYOUT)/route_repair.log flow/epochs_repair.tcl
+
+$(EPOCHS_LAYOUT)/rerouted.odb: $(EPOCHS_LAYOUT)/repaired_routed.odb flow/epochs_droute.tcl $(ROUTE_TCL) flow/eco_settings.tcl
+	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ ROUTE_TAG=reroute \
+		$(OPENROAD) -log $(EPOCHS_LAYOUT)/reroute.log flow/epochs_droute.tcl
+
 # fill, DEF and parasitics, then the GDS
-$(EPOCHS_LAYOUT)/final.odb: $(EPOCHS_LAYOUT)/routed.odb flow/epochs_finish.tcl
+$(EPOCHS_LAYOUT)/final.odb: $(EPOCHS_LAYOUT)/rerouted.odb flow/epochs_finish.tcl
 	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/finish.log flow/epochs_finish.tcl
 

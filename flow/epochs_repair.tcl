@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set work $::env(WORK_DIR)
 set reports $work/reports
+# reports are named after the round of repair
+set tag [expr {[info exists ::env(REPAIR_TAG)] ? $::env(REPAIR_TAG) : "repair"}]
 set_dont_use $dont_use_cells
 
 # The route stage's extraction, for each corner. Nets that the repair
@@ -22,7 +24,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
 }
-report_slack $reports/repair_before.rpt
+report_slack $reports/${tag}_before.rpt
 
 # cells and nets as routed
 set routed [dict create]
@@ -180,7 +182,7 @@ foreach inst [$block getInsts] {
 if {[llength $moved] > 0} {
   error "epochs repair: [llength $moved] released cells changed: [lrange $moved 0 4]"
 }
-set report [open $reports/repair_cells.rpt w]
+set report [open $reports/${tag}_cells.rpt w]
 puts $report "[dict size $changed_cells] cells added or changed by the repair, none of them released"
 dict for {master count} $added {
   puts $report [format "%-28s %6d added" $master $count]
@@ -215,7 +217,7 @@ foreach net [$block getNets] {
   lappend reroute $name
   lappend reasons [format "%-48s %s" $name $reason]
 }
-set report [open $reports/repair_nets.rpt w]
+set report [open $reports/${tag}_nets.rpt w]
 puts $report [join $reasons \n]
 close $report
 puts "epochs repair: [llength $reroute] nets to route again"
@@ -231,7 +233,7 @@ proc annotate_parasitics {} {
   }
 }
 annotate_parasitics
-report_slack $reports/repair_estimate.rpt {slow max slow min fast max fast min}
+report_slack $reports/${tag}_estimate.rpt {slow max slow min fast max fast min}
 
 write_db $::env(OUTPUT_DB)
 file mkdir $work/route_repair

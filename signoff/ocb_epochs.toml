@@ -1,4 +1,4 @@
-include = "signoff/ocb.limits.toml"
+include = ["signoff/ocb.limits.toml", "signoff/ocb_epochs_frozen.toml"]
 design = "eco/design.json"
 
 # Release 1.3: the functional ECO on the block of release 1.2 (flow/epochs.mk).
@@ -98,6 +98,17 @@ reason = "synchronized core_rst and io_rst, each carried into the other domain a
 [power]
 workload = "test=workload"
 
+# The [frozen] exceptions are generated from the edited database, and the
+# committed copy is compared with the one that the build makes.
+[[rebuilt]]
+committed = "signoff/ocb_epochs_frozen.toml"
+built = "build/epochs/frozen_except.toml"
+
+# faults of the project's own checks, on the changed block and its views
+# Each build damages the copy's database in place. The commands run make
+# with -o on that database, so that the copy's make does not remake it from
+# the flow's stages. The floorplan check reads the base's placement, which
+# the ECO keeps.
 [[fault]]
 name = "clock_gate_far"
 build = "CHECK_DB=build/epochs/layout/final.odb OUTPUT_DB=build/epochs/layout/final.odb openroad -exit -no_init -threads 1 tests/faults/clock_gate_far.tcl"

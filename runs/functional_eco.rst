@@ -1,0 +1,84 @@
+Functional ECO stage for release 1.3
+====================================
+
+Release 1.3 changes the rules for dropped sets and for packets that wait
+while 128 or more commits pass (Design review, Review of release 1.2). The
+change is made as an ECO on the final database of release 1.2: the RTL and
+bench change is ``eco/epochs.patch``, which make applies to a copy of
+``rtl/``, ``tb/`` and ``model/`` in ``build/epochs/src``, and the stages in
+``flow/epochs.mk`` and ``flow/epochs_layout.mk`` bring the changed logic onto
+the released block.
+
+Bench cases on the RTL of release 1.2
+-------------------------------------
+
+The new cases were built with the patched bench and model against
+``rtl/`` of release 1.2 and against the patched copy, with the sign-off
+Verilator command and seed 1. Each failed on 1.2 and passed on the patch.
+The first failing lines on 1.2:
+
+.. code-block:: text
+
+   == epoch_wrap
+   BENCH FAIL 586.500 ns: single commits: write of epoch 0b replayed on rp_ at committed epoch 09, though the epoch left the dropped set
+   BENCH FAIL 988.500 ns: single commits: packet 9 of epoch 0b, sent after the epoch left the dropped set, not released after its commit
+   BENCH FAIL 7460.500 ns: commits of 127: late write of dropped epoch 0c not replayed at committed epoch 8b, 127 epochs past it
+   == pause_wrap
+   BENCH FAIL 6042.500 ns: pause_wrap: 6 blocks of epoch 10, taken from ob_ while it was committed, held after 200 commits and the resume; first block 262 of queue 1, epoch 16, position 0
+   == replay_stall
+   BENCH FAIL 456.500 ns: replay_stall: write 3 of committed epoch 32 replayed on rp_ (committed epoch b4)
+
+Seeds 1 to 20 gave the same verdicts: every new case failed on 1.2 and passed
+on the patch. The sign-off bench holds twelve runs, so the three cases run
+after the existing cases inside ``+test=epochs`` there, and each can still
+be run alone by its name. On the patched copy, ``signoff run
+signoff/ocb_epochs.toml --only lock,design,bench,coverage,mutants`` passed
+(bench 17 of 17, coverage 3 of 3, mutants 2 of 2). The four mutants that
+survive are those of release 1.2 in units that the change leaves as they
+are, and ``make mutant-proofs`` proves them equivalent. The replay log's
+``set_clears`` mutant of release 1.2 has no counterpart: the rule that it
+mutated, a set emptied by a write at or after the restart epoch, is gone.
+
+Netlist change
+--------------
+
+No tool here computes a functional patch, so ``scripts/eco_cones.py``
+compares the synthesized netlist of release 1.2 with that of the patched
+copy. Both are flattened and simulated on 4,096 patterns, with the same
+values on each register, input port and macro output of the same name. Every
+register, macro input and output port whose next-state function differs gets
+the patched netlist's cone, cut where a net of the released database carries
+the same function. The cells and connections are written as odb commands,
+and ``flow/epochs_edit.tcl`` applies them to the released database, removes
+the gates that drive nothing any more, and puts the new flip-flops into the
+scan chains next to a flip-flop of their unit.
+
+The first edit failed the equivalence check: ``signoff run --only equiv`` on
+the edited database against the patched synthesis reported 972 of 17,167
+registers different. Uniform random patterns seldom reach the states where
+the new flags change a deep condition (the write enable of the hold banks
+needs a stored two-beat write with the flags set), so those registers looked
+unchanged and kept their old cones. Two changes followed: half the patterns
+are now sparse or dense, and the registers that the check names are listed in
+``eco/epochs_force.txt`` and rebuilt in any case. Nets downstream of a
+register that only one netlist has are never used as cuts. Five registers
+still differed, because a net matched by the patterns parts from its old
+counterpart in a rare state, and their cones are copied whole
+(``eco/epochs_whole.txt``). The equivalence check then passed (6 of 6 items).
+
+Placement and route
+-------------------
+
+The stage that the metal-only change uses routes the changed nets in a
+scratch session with every other net held as special wiring. With 19,906
+nets to route its global route was still removing overflow after 18 minutes
+of one thread, and it was stopped. The detailed route now runs on the block
+itself: every net that keeps its wires loses its guides, so the router routes
+the nets without wires and keeps the others unless they are in its way.
+
+The first placement put 423 loads on the released reset flip-flop of the
+replay log, because the imported cones reached its output net before the
+released buffer tree. Setup at SS on placement estimates was -1370.8 ps with
+2,240 failing endpoints. The edit now gives the new loads of each released net
+a buffer of their own, 498 nets in all, and setup was +19.4 ps before the
+repair.

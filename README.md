@@ -107,14 +107,15 @@ What stays open on release 1.2:
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route with leaf balancing, detailed route, the last repair on the routed block (leaf balancing, slew, setup and hold, a full reroute), fill and GDS |
 | `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database; `make views-release` copies the text views into `views/`; `make picture` draws `build/ocb/route.png` |
 | `make floorplan-picture`, `make clock-picture` | `build/ocb/floorplan.png` (macros by use, fabric band, port groups, the four core_clk regions by their registers, trunk and gates) and `build/ocb/clock.png` (routed clock wires by region, io_clk and fab_clk), both drawn from the final database; copies are in `runs/` |
-| `make signoff` | the whole flow, then `signoff run signoff/ocb.toml` and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow of release 1.2, the ECO of release 1.3 on it, then `signoff run signoff/ocb_epochs.toml` and the project's own checks on the changed block (`make epochs-own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make epochs-src`, `make epochs-synth`, `make epochs-edit`, `make epochs-final` | release 1.3 as an ECO: the copy of `rtl/`, `tb/` and `model/` with `eco/epochs.patch` applied, its synthesis, the netlist change on the database of release 1.2 (`scripts/eco_cones.py`, `flow/epochs_edit.tcl`), and its placement, repair, route and fill in `build/epochs/` |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares, spare cells by region and kind with their reach, timing models, the trunk rule's spacing; `make own-checks-selftest` runs each on a broken input |
 | `make mutant-proofs` | equivalence proofs of four mutants that survived the bench of release 1.1, each followed by a check on a copy that is not equivalent (about five minutes) |
 | `make ir-estimate` | static drop of a placed database from a power estimate, with drop maps; `make ir-estimate-selftest` feeds it a grid fed through the band alone |
 | `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
-| `make model` | the two Murphi models of the protocol (outside CI, about four minutes) |
+| `make model` | the Murphi models of the protocol: messages, queue-manager pipeline, and serial epochs on each link with a run of the replaced rule that must fail (outside CI, about seven minutes) |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the routed block: the change file connects spare cells, only the changed nets are routed, and `build/metal_eco/` gets the database, DEF, GDS, SPEF and a timing report; `signoff/ocb_trial.toml` signs off the trial change |
 | `make check-base-layers` | the layers below the first routing metal of two GDS files (`BASE_LAYERS_REFERENCE`, `BASE_LAYERS_GDS`) are equal shape for shape; `make metal-eco` runs it on the release and the change |
 
@@ -136,11 +137,12 @@ packages it uses.
 | `rtl/` | the SystemVerilog of the block, one module per file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
-| `formal/` | Murphi models of the message protocol and the queue-manager pipeline, and the mutant proofs |
+| `formal/` | Murphi models of the message protocol, the queue-manager pipeline and serial epochs, and the mutant proofs |
 | `constraints/` | SDC for the modes func and shift, and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages of the flow |
 | `scripts/` | the floorplan and scan check that CI runs, and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | the run table, run records, and the layout, floorplan and clock pictures |
+| `eco/` | the change of release 1.3 as a patch to `rtl/`, `tb/` and `model/`, its design file, and the netlist lists of the ECO stage |
 | `tests/cases/` | test inputs written for the project |
