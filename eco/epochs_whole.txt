@@ -7,3 +7,5 @@ u_free_map.candidate[1]
 u_free_map.candidate[2]
 u_ingress.dropped_set[41]
 u_replay_log.data_head[7]
+u_ingress.append_descriptor[8]
+u_ingress.append_slot[0]

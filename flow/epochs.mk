@@ -49,7 +49,8 @@ $(EPOCHS)/patch.tcl: $(BUILD)/synth.v $(EPOCHS)/synth/synth.v $(EPOCHS)/base_net
 		eco/epochs_points.py eco/epochs_force.txt eco/epochs_whole.txt
 	$(PYTHON_EXE) scripts/eco_cones.py --old $(BUILD)/synth.v --new $(EPOCHS)/synth/synth.v \
 		--liberty $(EPOCHS_LIBERTY) --db-nets $(EPOCHS)/base_nets.txt --points eco/epochs_points.py \
-		--force eco/epochs_force.txt --whole eco/epochs_whole.txt --tcl $@ --summary $(EPOCHS)/patch_summary.txt
+		--force eco/epochs_force.txt --whole eco/epochs_whole.txt --changed-units u_ingress,u_replay_log \
+		--tcl $@ --summary $(EPOCHS)/patch_summary.txt
 
 $(EPOCHS)/edited.odb: $(BUILD)/final.odb $(EPOCHS)/patch.tcl flow/epochs_edit.tcl $(BUILD)/scan_chains.txt
 	BASE_DB=$(BUILD)/final.odb PATCH=$(EPOCHS)/patch.tcl CHAIN_FILE=$(BUILD)/scan_chains.txt \

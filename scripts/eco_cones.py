@@ -508,6 +508,7 @@ def main():
     parser.add_argument("--points", required=True, help="nets that the change gives a new function")
     parser.add_argument("--force", help="registers to rebuild in any case, one a line, as the equivalence check names them")
     parser.add_argument("--whole", help="registers whose cone is copied whole, cut only at registers, ports and macros")
+    parser.add_argument("--changed-units", default="", help="units whose RTL the change touches, comma separated")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
@@ -572,9 +573,16 @@ def main():
                 found.add((unit + "/" + local_name(register, None), "D"))
         return found
 
+    changed_units = set(filter(None, arguments.changed_units.split(",")))
     forced = register_list(arguments.force)
     whole = register_list(arguments.whole)
     forced |= whole
+    # In a unit that the change leaves as it is, a register differs only through
+    # the nets that it gets from a changed unit, and those take their new
+    # function below, so only the changed units' registers are forced.
+    if changed_units:
+        forced = {key for key in forced if key[0].split("/")[0] in changed_units}
+        whole = {key for key in whole if key[0].split("/")[0] in changed_units}
 
     def differing():
         return sorted(key for key, net in new_sinks.items()
@@ -642,6 +650,48 @@ def main():
                 return old_value[old.find(key)]
         raise KeyError(name)
 
+    # A net downstream of a register that only one netlist has is never a cut:
+    # its function can differ from an old net's in states that random patterns
+    # seldom reach.
+    new_only = set()
+    for name in added:
+        cell = new_registers[name]
+        for pin in ("QN", "Q"):
+            if pin in new.cells[cell][1]:
+                new_only |= new_gates.fanout(new.find(new.cells[cell][1][pin]))
+    old_only = set()
+    for name in removed:
+        cell = old_registers[name]
+        for pin in ("QN", "Q"):
+            if pin in old.cells[cell][1]:
+                old_only |= old_gates.fanout(old.find(old.cells[cell][1][pin]))
+    print(f"nets downstream of added registers {len(new_only)}, of removed registers {len(old_only)}")
+
+    # Nets between units carry the same name in both netlists. Where one of
+    # them has a new function, its old net takes the new function from a new
+    # driver, and the logic of the other units behind it stays as released.
+    top_ports = set(top_inputs) | set(top_outputs)
+    boundary = []
+    for net, (cell, pin) in old_gates.driver.items():
+        if "/" in net or net in top_ports or net not in db_nets or cell not in old_gates.gates:
+            continue
+        counterpart = new.find(net)
+        if counterpart not in new_value:
+            continue
+        # an output of a changed unit is given its new function even where the
+        # patterns find no difference, which a rare state can hide
+        if new_value[counterpart] == old_value.get(net) \
+                and (unit_of(cell) not in changed_units or counterpart not in new_only):
+            continue
+        boundary.append((net, counterpart))
+    for net, counterpart in boundary:
+        old_value[net] = new_value[counterpart]
+    old_gates.propagate(old_value, [net for net, counterpart in boundary])
+    for net, counterpart in boundary:
+        substitutions.append((net, counterpart, False))
+        tainted |= old_gates.fanout(net) | {net}
+    print(f"nets between units given their new function: {len(boundary)}")
+
     scope = {}
     exec(open(arguments.points).read(), scope)
     tried = 0
@@ -694,22 +744,6 @@ def main():
     remaining = differing()
     print(f"differing sinks after rectification {len(remaining)}")
 
-    # A net downstream of a register that only one netlist has is never a cut:
-    # its function can differ from an old net's in states that random patterns
-    # seldom reach.
-    new_only = set()
-    for name in added:
-        cell = new_registers[name]
-        for pin in ("QN", "Q"):
-            if pin in new.cells[cell][1]:
-                new_only |= new_gates.fanout(new.find(new.cells[cell][1][pin]))
-    old_only = set()
-    for name in removed:
-        cell = old_registers[name]
-        for pin in ("QN", "Q"):
-            if pin in old.cells[cell][1]:
-                old_only |= old_gates.fanout(old.find(old.cells[cell][1][pin]))
-    print(f"nets downstream of added registers {len(new_only)}, of removed registers {len(old_only)}")
 
     # the rest is rebuilt from the new netlist, cut at nets equal to old ones
     by_signature = {}
