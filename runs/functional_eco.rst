@@ -64,7 +64,20 @@ are now sparse or dense, and the registers that the check names are listed in
 register that only one netlist has are never used as cuts. Five registers
 still differed, because a net matched by the patterns parts from its old
 counterpart in a rare state, and their cones are copied whole
-(``eco/epochs_whole.txt``). The equivalence check then passed (6 of 6 items).
+(``eco/epochs_whole.txt``). The equivalence check then passed (6 of 6 items),
+with 13,625 cells added and 8,111 removed.
+
+That edit copied the free map's allocator whole for three bits of its
+candidate register, and the layout below showed what that costs. The outputs
+of ingress and of the replay log now take their new function at the unit
+boundary instead: every gate-driven net between units whose new cone depends
+on a new register, or whose patterns differ, gets a new driver, so the
+free map, the hold banks and the checkpoint unit keep their released logic
+and see the new function at their inputs. Registers are forced or copied
+whole only in the two changed units. Two more ingress registers went into the
+whole list after the next check. The edit then added 9,307 cells and removed
+6,253, against a difference of 2,830 cells between the two syntheses, and the
+equivalence check passed.
 
 Placement and route
 -------------------
@@ -82,3 +95,21 @@ released buffer tree. Setup at SS on placement estimates was -1370.8 ps with
 2,240 failing endpoints. The edit now gives the new loads of each released net
 a buffer of their own, 498 nets in all, and setup was +19.4 ps before the
 repair.
+
+The repair of the new cells ran into the dont-touch rules of OpenROAD three
+times. A pin swap on a new cell with an input on a dont-touch released net
+stopped the setup repair (ODB-0372), a buffer in front of a dont-touch load
+stopped the design and hold repairs (RSZ-3006, RSZ-3009), and a resize of a
+new cell on a dont-touch net stopped it again (ODB-0373). The repair now runs
+with the released nets open, opens the released cells for the passes that
+add buffers, and gives every released cell that a pass resized its master
+back before the new cells are legalized. On the first full edit that took
+setup at SS from -223.0 ps after the design repair to -42.8 ps with the
+setup margin of 15 ps, and hold at FF to +12.0 ps with its margin of 12 ps,
+on placement estimates for the new nets.
+
+The first route on the block itself, of that edit, was stopped. Its global
+route left 19,449 overflowing edges after ten extra iterations, most of them
+around the copied allocator (62,835 mentions of free map nets in the
+congestion report, against 25,558 of ingress), and the detailed router was
+still in its first pass after 22 minutes with 85,420 violations.

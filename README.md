@@ -14,7 +14,20 @@ in the Specification and the Interface documents under `doc/`.
 The routed wires are in `runs/route.png` and the clock trees by region in
 `runs/clock.png`, all three drawn from the block of release 1.2.
 
-**Status: release 1.2 is signed off.** Its release run,
+**Status: release 1.2 is signed off; release 1.3 is in progress and not
+signed off.** Release 1.3 changes the rules for dropped sets and for packets
+and writes that wait while 128 or more commits pass (Design review, Review of
+release 1.2). The change is an ECO on the database of release 1.2: the RTL
+and bench change is `eco/epochs.patch`, applied by make to a copy, and
+`flow/epochs.mk` and `flow/epochs_layout.mk` bring the changed logic onto the
+released block (runs/functional_eco.rst). The new bench cases fail on the
+RTL of release 1.2 and pass on the patch, and the patched copy passes the
+sign-off command's bench, coverage and mutant checks. The edited database is
+equivalent to the patched synthesis. Its layout and sign-off are recorded in
+runs/functional_eco.rst as far as they have run. `make signoff` now ends with
+the sign-off of the changed block (`signoff/ocb_epochs.toml`).
+
+Release 1.2's release run,
 `signoff run signoff/ocb.toml --release` at f32c47e, ended in SIGNOFF PASS
 (30 passed), and the project's own checks passed on the same database.
 
@@ -78,12 +91,27 @@ survivor of release 1.1. The sign-off mutant check now marks that one
 equivalent itself: it keeps a mutant as a survivor when its own proof is
 undecided after its time limit, and in the clean rebuild of release 1.1
 that proof's log stops at 13.8 s without a result, while in the seventh run
-it ended proved in 16.9 s. One survivor stays a miss:
-`ocb_replay_log` can empty its dropped set on a later beat of a write. A
-bounded proof finds it differing only when a write at or after the restart
-epoch straddles the rollback and the link's epochs then jump by more than
-127 (runs/mutant_proofs.rst), and the Interface document does not say
-whether such a write empties the set.
+it ended proved in 16.9 s. On release 1.2 one survivor stays a miss:
+`ocb_replay_log` can empty its dropped set on a later beat of a write. The
+rule that it mutates, a set emptied by a write at or after the restart
+epoch, is gone in release 1.3, where each epoch leaves the set at a commit,
+and the mutant check of the patched copy leaves no survivor in the replay
+log. Its four survivors are the ones above, in units that the change leaves
+as they are.
+
+What stays open on release 1.3:
+
+- Its layout and sign-off are not finished (runs/functional_eco.rst).
+- The SDC views still reference every core_clk budget to the register
+  nearest the mean arrival, which is in the release unit. A reference in
+  each interface's own unit needs a change of `constraints/ocb_func.sdc`,
+  which the stages of release 1.2 read, so it waits for the next full build.
+- Writes waiting inside the inbound FIFO are decided only at its core end
+  (Design review, E6). If the log stays full while `rp_` stalls for 128
+  commits or more, such a write can be decided too late.
+- `+test=epochs` still sends one packet 128 epochs from the committed epoch,
+  which the Interface now excludes. It is kept because it covers the mutant
+  of R42, and it passes on both releases.
 
 What stays open on release 1.2:
 
