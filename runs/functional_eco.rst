@@ -113,3 +113,44 @@ route left 19,449 overflowing edges after ten extra iterations, most of them
 around the copied allocator (62,835 mentions of free map nets in the
 congestion report, against 25,558 of ingress), and the detailed router was
 still in its first pass after 22 minutes with 85,420 violations.
+
+The unit-boundary edit placed with no released cell moved, and its repair
+converged on placement estimates: setup at SS +15.4 ps against the margin of
+15 ps after both passes (13 released cells that the open pass had resized
+got their masters back), 42 hold buffers for the 12 ps margin, and +2.2 ps
+of setup and -2.1 ps of hold at FF after the new cells were legalized. Its
+global route left 3,134 overflowing edges. Its congestion report lists 1,299
+congested places, 1,105 of them in one 20 by 20 µm square at x 220 to 240 µm,
+y 120 to 140 µm, where the new ingress logic of the dropped set sits beside
+the 256 flip-flops of the set (22,640 mentions of ingress nets in the
+report). The detailed router passed 70% of its
+first pass with 34,468 violations after 10 minutes and was still there
+20 minutes later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Cells added
+     - Cells removed
+     - Setup at SS after repair
+     - Global route overflow
+     - Detailed route
+   * - first full edit
+     - 13,625
+     - 8,111
+     - -42.8 ps with the 15 ps margin
+     - 19,449 edges
+     - stopped in the first pass, 85,420 violations
+   * - unit boundary
+     - 9,307
+     - 6,253
+     - +2.2 ps (estimate after legalizing)
+     - 3,134 edges
+     - first pass not finished in 30 minutes
+
+Not run on the changed block: the second repair round on extracted
+parasitics, fill, GDS, views, the sign-off command beyond its function checks
+and equivalence, and the project's own checks. The next step is to spread
+the new cells of the dropped set before they are legalized, since their
+square holds most of the congested places.

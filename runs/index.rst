@@ -189,10 +189,26 @@ typical-only views are estimates.
      - 0 tracks, 0 in the band
      - 0 router markers, signoff drc passed
      - 132,587 placed cells, the same database as release 1.2
+   * - Release 1.3 ECO, first full edit (allocator copied whole)
+     - edit, placement, repair, global route; detailed route stopped in its first pass
+     - -42.8 with the 15 ps margin after repair (placement estimates for new nets)
+     - not timed
+     - +12.0 with the 12 ps margin after repair (placement estimates)
+     - 19,449 edges after ten extra iterations
+     - 85,420 violations in the first pass, stopped
+     - 13,625 cells added, 8,111 removed
+   * - Release 1.3 ECO, unit-boundary edit
+     - edit, placement, repair, global route, detailed route (see the record)
+     - +2.2 after repair (placement estimates for new nets)
+     - 0
+     - -2.1 at FF after repair (placement estimates)
+     - 3,134 edges
+     - see the record
+     - 9,307 cells added, 6,253 removed
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2 and Clean rebuild of release 1.2. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2 and Functional ECO stage for release 1.3. Routed figures come from the flow's own extraction.
