@@ -135,7 +135,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New cells keep two sites free on each side. Legalized without it, the new
+# logic of ingress's dropped set filled one 20 um square beside the set's
+# flops, and the global route overflowed 1,105 places there.
+set epochs_pad_sites 2
+set padded [get_cells [lmap inst $new_cells {$inst getName}]]
+set_placement_padding -instances $padded -left $epochs_pad_sites -right $epochs_pad_sites
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 dict for {inst placement} $status {
   $inst setPlacementStatus $placement
 }

@@ -149,8 +149,18 @@ first pass with 34,468 violations after 10 minutes and was still there
      - 3,134 edges
      - first pass not finished in 30 minutes
 
+The detailed route of the unit-boundary edit was stopped after 40 minutes,
+still at 70% of its first pass. Two sites of padding on each side of every
+new cell, in a trial beside it, moved some of the new logic out of the
+square: the global route overflowed 2,021 edges (maximum 14 on one
+horizontal edge, against 19), and the square still held 807 of 1,202
+congested places. Setup at SS after legalizing fell from +2.2 ps to -13.0 ps.
+Its detailed route was not run. The padding stays in the placement stage as
+the start of the next attempt.
+
 Not run on the changed block: the second repair round on extracted
 parasitics, fill, GDS, views, the sign-off command beyond its function checks
-and equivalence, and the project's own checks. The next step is to spread
-the new cells of the dropped set before they are legalized, since their
-square holds most of the congested places.
+and equivalence, and the project's own checks. Padding alone does not clear
+the square: the per-bit logic of the two dropped sets brings two 256-bit
+masks and the set's outputs into one place, and that wiring is the next
+thing to work on.
