@@ -9,7 +9,7 @@ EPOCHS ?= build/epochs
 EPOCHS_SRC := $(EPOCHS)/src
 EPOCHS_RTL := $(foreach file,$(RTL_FILES),$(EPOCHS_SRC)/$(file))
 
-.PHONY: epochs-src epochs-synth epochs-edit epochs-views epochs-views-release epochs-own-checks epochs-own-checks-selftest
+.PHONY: epochs-src epochs-synth epochs-edit epochs-frozen-release epochs-views epochs-views-release epochs-own-checks epochs-own-checks-selftest
 
 # The copy holds the patched rtl/, tb/ and model/ beside links to the rest of
 # the checkout. Synthesis runs inside it, because Yosys names cells after
@@ -61,6 +61,9 @@ $(EPOCHS)/edited.odb: $(BUILD)/final.odb $(EPOCHS)/patch.tcl flow/epochs_edit.tc
 $(EPOCHS)/new_cells.txt $(EPOCHS)/scan_chains.txt $(EPOCHS)/new_flop_leaves.txt: $(EPOCHS)/edited.odb ;
 
 epochs-edit: $(EPOCHS)/edited.odb
+
+epochs-frozen-release: $(EPOCHS)/frozen_except.toml
+	cp $< signoff/ocb_epochs_frozen.toml
 
 # the cells that the ECO removed and the flops that it added, which the
 # sign-off configuration lists under [frozen] except
