@@ -160,7 +160,9 @@ the start of the next attempt.
 
 Not run on the changed block: the second repair round on extracted
 parasitics, fill, GDS, views, the sign-off command beyond its function checks
-and equivalence, and the project's own checks. Padding alone does not clear
+and equivalence, and the project's own checks. In the padded placement the square
+holds 2,558 cells, 1,145 of them new (1,095 of ingress) beside 85 of the
+set's flip-flops. Padding alone does not clear
 the square: the per-bit logic of the two dropped sets brings two 256-bit
 masks and the set's outputs into one place, and that wiring is the next
 thing to work on.
