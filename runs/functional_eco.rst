@@ -155,8 +155,11 @@ new cell, in a trial beside it, moved some of the new logic out of the
 square: the global route overflowed 2,021 edges (maximum 14 on one
 horizontal edge, against 19), and the square still held 807 of 1,202
 congested places. Setup at SS after legalizing fell from +2.2 ps to -13.0 ps.
-Its detailed route was not run. The padding stays in the placement stage as
-the start of the next attempt.
+Its detailed route, at 14 threads, reached 70% of the first pass with 29,664
+violations after 10 minutes, and for the next 20 minutes one thread worked
+while the other 13 waited, so a single worker on the square held the whole
+pass. It was stopped. The padding stays in the placement stage as the start
+of the next attempt.
 
 Not run on the changed block: the second repair round on extracted
 parasitics, fill, GDS, views, the sign-off command beyond its function checks

@@ -205,6 +205,14 @@ typical-only views are estimates.
      - 3,134 edges
      - see the record
      - 9,307 cells added, 6,253 removed
+   * - Release 1.3 ECO, unit-boundary edit with padding
+     - edit, placement, repair, global route; detailed route stopped at 70% of its first pass
+     - -13.0 after legalizing (placement estimates for new nets)
+     - 0.63 (placement estimates)
+     - -2.1 at FF (placement estimates)
+     - 2,021 edges
+     - 29,664 violations in the first pass, stopped
+     - 9,307 cells added, 6,253 removed
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
