@@ -77,7 +77,8 @@ $(EPOCHS)/frozen_except.toml: $(EPOCHS)/edited.odb $(EPOCHS)/base_nets.txt scrip
 # of its own, as for the base
 EPOCHS_VIEWS := $(EPOCHS)/views
 EPOCHS_FINAL := $(EPOCHS)/layout/final.odb
-EPOCHS_VIEW_TCL := $(SDC_FUNC) constraints/ocb_shift.sdc $(ROUTE_TCL) flow/views.tcl flow/abstract.tcl flow/sdc_view.tcl
+EPOCHS_VIEW_TCL := $(SDC_FUNC) constraints/ocb_shift.sdc $(ROUTE_TCL) flow/views.tcl flow/abstract.tcl flow/sdc_view.tcl \
+	flow/epochs_sdc_view.tcl
 EPOCHS_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(EPOCHS_VIEWS)/ocb_$(mode)_$(corner).sdc))
 
 $(EPOCHS_VIEWS)/ocb_%.lib: $(EPOCHS_FINAL) $(EPOCHS_VIEW_TCL)
@@ -101,7 +102,7 @@ $(EPOCHS_VIEWS)/ocb.gds: $(EPOCHS)/layout/ocb.gds
 $(EPOCHS_SDC_VIEWS): $(EPOCHS_VIEWS)/ocb_%.sdc: $(EPOCHS_VIEWS)/ocb_slow.spef $(EPOCHS_VIEWS)/ocb_fast.spef
 	INPUT_DB=$(EPOCHS_FINAL) SDC_FILE=constraints/ocb_$(firstword $(subst _, ,$*)).sdc VIEWS_DIR=$(EPOCHS_VIEWS) \
 		VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-		$(OPENROAD) -log $(EPOCHS)/sdc_$*.log flow/sdc_view.tcl
+		$(OPENROAD) -log $(EPOCHS)/sdc_$*.log flow/epochs_sdc_view.tcl
 	sed -i '1s/make views/make epochs-views/' $@
 
 epochs-views: $(EPOCHS_VIEWS)/ocb.gds $(EPOCHS_VIEWS)/ocb.lef $(EPOCHS_VIEWS)/ocb.v $(EPOCHS_VIEWS)/ocb_slow.lib \

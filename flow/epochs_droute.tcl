@@ -42,11 +42,50 @@ foreach net [$block getNets] {
 }
 puts "epochs route: [llength $unrouted] nets to route, [dict size $before] nets with wires"
 
+# Scope of the route: "signal" routes every signal net again, "changed"
+# only the nets without wires. With every released wire held, the global
+# route of the edit's 14,204 new and changed nets overflowed 2,021 edges in
+# one square of new dropped-set logic, and the detailed router stalled there
+# on one worker for 20 minutes. A global route of every signal net, with
+# the clock nets' wires held, had no overflow. Clock nets keep their wires
+# in both scopes, so the trunk and its rule stay as released.
+set scope [expr {[info exists ::env(ROUTE_SCOPE)] ? $::env(ROUTE_SCOPE) : "changed"}]
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set cleared 0
+set clock_nets 0
+if {$scope eq "signal"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[clock_net $net]} {
+      incr clock_nets
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend unrouted [$net getName]
+    dict unset before [$net getName]
+    incr cleared
+  }
+  set epochs_congestion_iterations $congestion_iterations
+} elseif {$scope ne "changed"} {
+  error "epochs route: ROUTE_SCOPE is $scope, not signal or changed"
+}
+puts "epochs route: scope $scope, wires of $cleared nets removed, $clock_nets clock nets keep theirs"
+
 # Every net gets a global route, also the nets that keep their wires, whose
 # guides the detailed router then drops. The incremental global route, from
 # the guides of release 1.2, rerouted none of the nets without wires. Extra
-# iterations are capped, because the router leaves the remaining overflow to
-# the detailed route of the new nets.
+# iterations are capped for the changed nets alone, because the router
+# leaves the remaining overflow to their detailed route.
 global_route -congestion_iterations $epochs_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $reports/${tag}_congestion.rpt
 
@@ -103,7 +142,11 @@ while 1 {
     puts "epochs route: wires of $name removed, DRT-1231 at $pin"
   }
 }
-check_antennas -report_file $reports/${tag}_antennas.rpt
+if {[check_antennas -report_file $reports/${tag}_antennas.rpt] > 0} {
+  repair_antennas -iterations $antenna_iterations
+  detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
+  check_antennas -report_file $reports/${tag}_antennas.rpt
+}
 set open_nets [lmap net [$block getNets] {
   expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
         ? [$net getName] : [continue]}
@@ -123,7 +166,8 @@ foreach net [$block getNets] {
   }
 }
 set report [open $reports/${tag}_nets.rpt w]
-puts $report "[llength $unrouted] nets routed that had no wires, [llength $moved] nets with wires moved by the router"
+puts $report "scope $scope: [llength $unrouted] nets routed without wires ($cleared of them had theirs removed),\
+  [llength $moved] nets that kept wires moved by the router, $clock_nets clock nets kept"
 foreach name $moved {
   puts $report "moved $name"
 }

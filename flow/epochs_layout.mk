@@ -26,9 +26,9 @@ $(EPOCHS_LAYOUT)/repaired.odb: $(EPOCHS_LAYOUT)/placed.odb flow/epochs_repair.tc
 	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/repair.log flow/epochs_repair.tcl
 
-# detailed route of the nets without wires, on the block itself
+# route of every signal net on the block itself, clock nets held
 $(EPOCHS_LAYOUT)/routed.odb: $(EPOCHS_LAYOUT)/repaired.odb flow/epochs_droute.tcl $(ROUTE_TCL) flow/eco_settings.tcl
-	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
+	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ ROUTE_SCOPE=signal \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/route.log flow/epochs_droute.tcl
 
 # A second round on the extracted parasitics of the route: repair of the new

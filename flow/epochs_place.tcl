@@ -127,7 +127,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# legalization with every released cell locked
+# global placement and legalization of the new cells, every released cell locked
 set status [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
@@ -139,6 +139,17 @@ foreach inst [$block getInsts] {
 # logic of ingress's dropped set filled one 20 um square beside the set's
 # flops, and the global route overflowed 1,105 places there.
 set epochs_pad_sites 2
+# The new cells move from their starting points by a global placement of
+# their own. Legalized straight from the means of their neighbours, their
+# nets were twice as long (183,880 um against 92,794 um of half-perimeter),
+# and a global route of every signal net needed 1,448,118 um of wire against
+# 1,178,677 um. The density bounds the new cells' share of each bin's free
+# area.
+set epochs_place_density 0.75
+# one thread, so that a rebuild on another machine places the same
+set_thread_count 1
+global_placement -skip_initial_place -skip_io -density $epochs_place_density \
+  -pad_left $epochs_pad_sites -pad_right $epochs_pad_sites
 set padded [get_cells [lmap inst $new_cells {$inst getName}]]
 set_placement_padding -instances $padded -left $epochs_pad_sites -right $epochs_pad_sites
 detailed_placement

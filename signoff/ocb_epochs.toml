@@ -104,6 +104,35 @@ workload = "test=workload"
 committed = "signoff/ocb_epochs_frozen.toml"
 built = "build/epochs/frozen_except.toml"
 
+# hand-off views of release 1.3, committed by make epochs-views-release
+[[rebuilt]]
+committed = "views/ocb.lef"
+built = "build/epochs/views/ocb.lef"
+
+[[rebuilt]]
+committed = "views/ocb_slow.lib"
+built = "build/epochs/views/ocb_slow.lib"
+
+[[rebuilt]]
+committed = "views/ocb_fast.lib"
+built = "build/epochs/views/ocb_fast.lib"
+
+[[rebuilt]]
+committed = "views/ocb_func_slow.sdc"
+built = "build/epochs/views/ocb_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/ocb_func_fast.sdc"
+built = "build/epochs/views/ocb_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/ocb_shift_slow.sdc"
+built = "build/epochs/views/ocb_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/ocb_shift_fast.sdc"
+built = "build/epochs/views/ocb_shift_fast.sdc"
+
 # faults of the project's own checks, on the changed block and its views
 # Each build damages the copy's database in place. The commands run make
 # with -o on that database, so that the copy's make does not remake it from
