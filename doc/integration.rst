@@ -755,6 +755,52 @@ and needs no other file. The register nearest the mean at one corner can be
 far from it at the other (on fab_clk, the register chosen at SS arrives 9.5 ps
 off the mean at FF), so each corner has its own view.
 
+In the views of release 1.3 each interface's budgets count from a register of
+the unit behind that interface instead, chosen from the netlist alone, so that
+a rebuild of the same RTL or an ECO that keeps the register keeps the
+reference. The register is the first by name of the unit's registers that the
+interface's anchor input reaches through logic. A scan chain counts from the
+register whose scan input its ``scan_in`` port drives, for both of its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Unit
+     - Anchor input
+   * - ``ob_``
+     - ``u_ingress``
+     - ``ob_valid``
+   * - ``ck_``
+     - ``u_checkpoint``
+     - ``ck_req_valid``
+   * - ``rp_``
+     - ``u_replay_log``
+     - ``rp_ready``
+   * - ``dv_``
+     - ``u_device_port``
+     - ``dv_ready``
+   * - ``ib_``
+     - ``u_inbound_port``
+     - ``ib_valid``
+   * - ``fab_in``, ``fab_out``
+     - ``u_fabric_pipe``
+     - ``fab_in[0]``
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - that of the chain's first register
+     - ``scan_in[n]``
+
+Each budget in such a view is the constraint's budget moved by the difference
+between the arrival of the mean register and that of the interface's register
+at the view's corner: the late arrivals for a maximum delay, the early ones for
+a minimum delay, with the sign reversed on outputs. The view therefore times
+every port as the constraints do, and its numbers differ from the
+specification's budgets by a few picoseconds (tens on a scan output). Read on
+the block of release 1.2, the rewritten views of func at SS and FF and of
+shift at FF gave every port the same setup and hold slack as the constraints,
+within 0.0002 ps. ``flow/epochs_sdc_view.tcl`` writes them, and lists the
+registers chosen and the moves beside each view.
+
 Read with ``ocb.v``, the Liberty files of its corner and the SPEF, each view
 gives the same worst setup and hold slack, per clock and on the port paths, as
 the constraints in ``constraints/`` on the final database. In the shift mode

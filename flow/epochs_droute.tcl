@@ -30,12 +30,16 @@ set_global_routing_region_adjustment \
   -layer $crossing_bypass_layer -adjustment 1.0
 
 # wires before the route, to tell which nets the router moved
+# A wire is told by the length of its encoding and its number of shapes.
+proc wire_key {wire} {
+  list [$wire length] [$wire count]
+}
 set before [dict create]
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
-    dict set before [$net getName] [[$net getWire] getLength]
+    dict set before [$net getName] [wire_key [$net getWire]]
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted [$net getName]
   }
@@ -161,7 +165,7 @@ set moved {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before $name] || [$net getWire] eq "NULL"} continue
-  if {[[$net getWire] getLength] != [dict get $before $name]} {
+  if {[wire_key [$net getWire]] ne [dict get $before $name]} {
     lappend moved $name
   }
 }

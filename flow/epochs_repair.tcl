@@ -56,6 +56,31 @@ set new_set [dict create]
 foreach name $new_cells {
   dict set new_set $name 1
 }
+
+# Cells and nets that the released block does not have are new as well, so
+# that the second round can change what the first one added.
+set base [odb::dbDatabase_create]
+odb::read_db $base $::env(BASE_DB)
+set base_block [[$base getChip] getBlock]
+set released_cells [dict create]
+foreach inst [$base_block getInsts] {
+  dict set released_cells [$inst getName] 1
+}
+set released_nets [dict create]
+foreach net [$base_block getNets] {
+  dict set released_nets [$net getName] 1
+}
+odb::dbDatabase_destroy $base
+foreach inst [$block getInsts] {
+  if {![dict exists $released_cells [$inst getName]]} {
+    dict set new_set [$inst getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $released_nets [$net getName]]} {
+    dict set new_nets [$net getName] 1
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set marks $net [$net isDoNotTouch]
@@ -87,8 +112,166 @@ proc open_boundary {open} {
     $inst setDoNotTouch [expr {!$open}]
   }
 }
-puts "epochs repair: [llength $new_cells] cells and [dict size $new_nets] nets open to the repair,\
+puts "epochs repair: [dict size $new_set] cells and [dict size $new_nets] nets open to the repair,\
   [llength $boundary] released cells on new nets"
+
+# Fanout trees of the new logic, on the routed block
+# The first repair buffered the widest new nets (the select lines of the
+# dropped set's read and the committed epoch into both range masks) in
+# chains of up to four BUFx24 cells with 50 to 75 sinks each, whose wires
+# read 30 to 90 ps each once extracted: setup at SS was -111.6 ps on the
+# routed block against +13.2 ps on placement estimates. Those chains are
+# removed, and every new net with more sinks than eco_tree_sinks gets a tree
+# of buffers, each at the centre of a group of at most eco_tree_group sinks
+# split across the longer side of their box.
+# Nets whose pins differ from the routed block's are estimated from
+# placement, the others keep the route's extraction.
+proc changed_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [net_pins $net]} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+  }
+}
+set eco_tree_sinks 24
+set eco_tree_group 16
+set eco_tree_buffer BUFx6f_ASAP7_75t_L
+if {$tag in {route_repair last_repair}} {
+  # The edit named some cells and nets after a top-level net
+  # (hold_write[1]/eco_drive6), which the timer reads as a hierarchical name,
+  # so their parasitics were lost (STA-1648, STA-1650 on the route's SPEF).
+  # The slash becomes an underscore.
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first / $name] < 0 || [string match u_* $name]} continue
+    set new_name [string map {/ _} $name]
+    $object rename $new_name
+    if {[dict exists $new_set $name]} {
+      dict set new_set $new_name 1
+    }
+    if {[dict exists $new_nets $name]} {
+      dict set new_nets $new_name 1
+    }
+    incr renamed
+  }
+  puts "epochs repair: $renamed cells and nets renamed"
+
+  set chain_buffers {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_set [$inst getName]] && [regexp {^(wire|load_slew)\d+$} [$inst getName]]} {
+      lappend chain_buffers [$inst getName]
+    }
+  }
+  # In the last round the buffers that synthesis put into the copied cones
+  # go as well. On the routed block of the second round a control net of
+  # ingress passed five of them in a row (eco_c301 to eco_c305) on its way
+  # to the hold banks' staging registers, 120 of the 151 failing endpoints.
+  if {$tag eq "last_repair"} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $new_set [$inst getName]] && [string match */eco_c* [$inst getName]]
+          && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend chain_buffers [$inst getName]
+      }
+    }
+  }
+  # The second round removed its chains with remove_buffers. Given the
+  # synthesized buffers too, remove_buffers stopped on a chain of them
+  # (ODB-0440, a pin connected to a deleted net), so the last round takes
+  # each buffer out by hand: its sinks move to its input net. A buffer that
+  # drives a released cell or hangs on a released net stays.
+  if {$tag eq "route_repair"} {
+    if {[llength $chain_buffers] > 0} {
+      remove_buffers {*}$chain_buffers
+    }
+  } else {
+    set removed 0
+    foreach name $chain_buffers {
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0 || [$output isDoNotTouch]
+          || [$input isDoNotTouch]} continue
+      set closed [lmap iterm [$output getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? 1 : [continue]}}]
+      if {[llength $closed] > 0} continue
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts "epochs repair: $removed of [llength $chain_buffers] buffers removed"
+  }
+  set tree_master [[ord::get_db] findMaster $eco_tree_buffer]
+  set tree_prefix [dict get {route_repair eco_tree last_repair eco_last_tree} $tag]
+  set tree_count 0
+  proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $sinks
+  }
+  proc tree_groups {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+      return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [tree_groups [lrange $sorted 0 $half-1] $limit] [tree_groups [lrange $sorted $half end] $limit]
+  }
+  set trees {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || ![dict exists $new_nets [$net getName]]} continue
+    if {[$net getITermCount] - 1 <= $eco_tree_sinks} continue
+    lappend trees $net
+  }
+  foreach net $trees {
+    set sinks [expr {[$net getITermCount] - 1}]
+    set levels 0
+    while {[llength [tree_sinks $net]] > $eco_tree_group} {
+      foreach group [tree_groups [tree_sinks $net] $eco_tree_group] {
+        set name $tree_prefix[incr tree_count]
+        set buffer [odb::dbInst_create $block $tree_master $name]
+        set output [odb::dbNet_create $block ${name}_y]
+        set x 0
+        set y 0
+        foreach sink $group {
+          lassign $sink iterm sink_x sink_y
+          $iterm disconnect
+          $iterm connect $output
+          incr x $sink_x
+          incr y $sink_y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        dict set new_set $name 1
+        dict set new_nets ${name}_y 1
+      }
+      incr levels
+    }
+    puts [format "epochs repair: tree on %-40s %5d sinks, %d levels" [$net getName] $sinks $levels]
+  }
+  puts "epochs repair: [llength $chain_buffers] chain buffers removed, $tree_count tree buffers on [llength $trees] nets"
+  changed_parasitics
+}
 
 open_boundary 1
 repair_design -slew_margin $eco_slew_margin -verbose
@@ -157,6 +340,36 @@ dict for {inst placement} $status {
 }
 check_placement -verbose
 
+# Legalizing moves the new trees' buffers from the centres of their groups.
+# On the routed block setup is repaired once more on the legal places, by
+# the sizes of new cells alone, hold after it, and the changed cells are
+# legalized again.
+if {$tag in {route_repair last_repair}} {
+  changed_parasitics
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [expr {![dict exists $new_set [$inst getName]]}]
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,sizedown,vt_swap -verbose
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  restore_masters
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]
+        && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  check_placement -verbose
+}
 
 dict for {object mark} $marks {
   $object setDoNotTouch $mark
@@ -174,7 +387,7 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   } elseif {[dict get $routed $name] ne $now} {
     dict set changed_cells $name 1
-    if {$name ni $new_cells} {
+    if {![dict exists $new_set $name]} {
       lappend moved "$name [dict get $routed $name] now $now"
     }
   }

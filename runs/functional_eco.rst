@@ -161,11 +161,65 @@ while the other 13 waited, so a single worker on the square held the whole
 pass. It was stopped. The padding stays in the placement stage as the start
 of the next attempt.
 
-Not run on the changed block: the second repair round on extracted
-parasitics, fill, GDS, views, the sign-off command beyond its function checks
-and equivalence, and the project's own checks. In the padded placement the square
-holds 2,558 cells, 1,145 of them new (1,095 of ingress) beside 85 of the
-set's flip-flops. Padding alone does not clear
-the square: the per-bit logic of the two dropped sets brings two 256-bit
-masks and the set's outputs into one place, and that wiring is the next
-thing to work on.
+In the padded placement the square held 2,558 cells, 1,145 of them new
+(1,095 of ingress) beside 85 of the set's flip-flops.
+
+Route of every signal net
+-------------------------
+
+The global route above routes the new and changed nets around every
+released wire, which it counts as used tracks (M2 offered 468,652 tracks
+against 874,798 in the route of the released block). A global route of every
+signal net, with only the 4,379 clock nets holding their wires, found room:
+no overflow after 30 extra iterations, 1,448,118 µm of wire. The released
+signal wires are therefore routed again with the new ones, and the clock
+nets keep theirs, so the trunk and its rule stay as released.
+
+The same route also showed that the new cells were badly placed. Legalized
+straight from the means of their neighbours, their nets had 183,880 µm of
+half-perimeter. A global placement of the new cells alone, with every
+released cell locked, at a density of 0.75 and two sites of padding, halved
+that to 92,794 µm (100,449 µm after legalizing), and the global route of
+every signal net needed 1,178,677 µm with no overflow. Its detailed route on
+14 threads took 28 minutes with extraction, ended with no violations
+(44,628 after the first pass, 4,495 after the second) and no antenna
+violations, and used 22.4 GB.
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 1178677 um
+   [INFO DRT-0199]   Number of violations = 44628.
+   [INFO DRT-0199]   Number of violations = 4495.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Of the clock nets that kept their wires, the router changed the path of 18
+near new cells (nine leaf nets and nine nets between balance buffers), found
+by decoding each wire of the placed and routed databases. The trunk nets
+(``core_clk``, the gated and crossing branches, ``io_clk``, ``fab_clk``)
+kept every segment and via.
+
+Timing of the routed block
+--------------------------
+
+Setup at SS on the route's extraction was -111.6 ps with 748 failing
+endpoints, against +13.2 ps on placement estimates. The first repair had
+buffered the widest new nets, the select lines of the dropped set's read and
+the committed epoch into both range masks, in chains of up to four BUFx24
+cells with 50 to 75 sinks each, and their wires read 30 to 93 ps a stage
+once extracted. The second round of repair removes those chains and builds a
+tree for every new net with more than 24 sinks (groups of at most 16, 339
+buffers on 37 nets). It also treats the cells that the first round added as
+new, which the first version of the script did not, so that they can be
+resized, and repairs setup once more after legalizing. Its estimate was
+-11.7 ps.
+
+The changed nets alone, 981 of them, did not route: the detailed router
+stayed at 383 violations from its sixth pass on and was stopped. The second
+route therefore also routes every signal net again; it ended with no
+violations. On its extraction setup at SS read -74.5 ps (371 endpoints),
+with 120 of the 151 endpoints under 0 ps after threshold swaps in the hold
+banks' staging registers. Their path leaves the committed epoch, passes the
+new ingress decision with five buffers that synthesis put into the copied
+cone in a row, and reaches the released buffer tree of the staging enable.
