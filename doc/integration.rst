@@ -761,6 +761,10 @@ a rebuild of the same RTL or an ECO that keeps the register keeps the
 reference. The register is the first by name of the unit's registers that the
 interface's anchor input reaches through logic. A scan chain counts from the
 register whose scan input its ``scan_in`` port drives, for both of its ports.
+Only registers that a clock reaches in the view's mode count. In the shift
+mode OpenSTA passes no edge through a regional gate whose test enable is
+held, so an interface whose unit lies wholly behind a gate (``rp_`` and some
+chains) keeps the register nearest the mean there.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +802,8 @@ every port as the constraints do, and its numbers differ from the
 specification's budgets by a few picoseconds (tens on a scan output). Read on
 the block of release 1.2, the rewritten views of func at SS and FF and of
 shift at FF gave every port the same setup and hold slack as the constraints,
-within 0.0002 ps. ``flow/epochs_sdc_view.tcl`` writes them, and lists the
+within 0.0002 ps. That comparison was made before registers without a clock
+were left out, and it has not been repeated on the block of release 1.3. ``flow/epochs_sdc_view.tcl`` writes them, and lists the
 registers chosen and the moves beside each view.
 
 Read with ``ocb.v``, the Liberty files of its corner and the SPEF, each view

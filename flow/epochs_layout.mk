@@ -43,18 +43,8 @@ $(EPOCHS_LAYOUT)/rerouted.odb: $(EPOCHS_LAYOUT)/repaired_routed.odb flow/epochs_
 	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ ROUTE_TAG=reroute ROUTE_SCOPE=signal \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/reroute.log flow/epochs_droute.tcl
 
-# A last round: the synthesized buffers of the new cones are removed and
-# the new nets buffered again on the extraction of the second route.
-$(EPOCHS_LAYOUT)/repaired_rerouted.odb: $(EPOCHS_LAYOUT)/rerouted.odb flow/epochs_repair.tcl
-	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ REPAIR_TAG=last_repair \
-		$(OPENROAD) -log $(EPOCHS_LAYOUT)/last_repair.log flow/epochs_repair.tcl
-
-$(EPOCHS_LAYOUT)/last_routed.odb: $(EPOCHS_LAYOUT)/repaired_rerouted.odb flow/epochs_droute.tcl $(ROUTE_TCL) flow/eco_settings.tcl
-	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$@ ROUTE_TAG=last_route ROUTE_SCOPE=signal \
-		$(OPENROAD) -log $(EPOCHS_LAYOUT)/last_route.log flow/epochs_droute.tcl
-
 # threshold swaps of new cells on the routed block, which keep every wire
-$(EPOCHS_LAYOUT)/swapped.odb: $(EPOCHS_LAYOUT)/last_routed.odb flow/epochs_vt.tcl
+$(EPOCHS_LAYOUT)/swapped.odb: $(EPOCHS_LAYOUT)/rerouted.odb flow/epochs_vt.tcl
 	$(EPOCHS_LAYOUT_ENV) INPUT_DB=$< SDC_FILE=$(SDC_FLOW) OUTPUT_DB=$@ \
 		$(OPENROAD) -log $(EPOCHS_LAYOUT)/vt.log flow/epochs_vt.tcl
 

@@ -127,7 +127,6 @@ puts "epochs repair: [dict size $new_set] cells and [dict size $new_nets] nets o
 # Nets whose pins differ from the routed block's are estimated from
 # placement, the others keep the route's extraction.
 proc changed_parasitics {} {
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef
   }
@@ -142,7 +141,7 @@ proc changed_parasitics {} {
 set eco_tree_sinks 24
 set eco_tree_group 16
 set eco_tree_buffer BUFx6f_ASAP7_75t_L
-if {$tag in {route_repair last_repair}} {
+if {$tag eq "route_repair"} {
   # The edit named some cells and nets after a top-level net
   # (hold_write[1]/eco_drive6), which the timer reads as a hierarchical name,
   # so their parasitics were lost (STA-1648, STA-1650 on the route's SPEF).
@@ -169,50 +168,10 @@ if {$tag in {route_repair last_repair}} {
       lappend chain_buffers [$inst getName]
     }
   }
-  # In the last round the buffers that synthesis put into the copied cones
-  # go as well. On the routed block of the second round a control net of
-  # ingress passed five of them in a row (eco_c301 to eco_c305) on its way
-  # to the hold banks' staging registers, 120 of the 151 failing endpoints.
-  if {$tag eq "last_repair"} {
-    foreach inst [$block getInsts] {
-      if {[dict exists $new_set [$inst getName]] && [string match */eco_c* [$inst getName]]
-          && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend chain_buffers [$inst getName]
-      }
-    }
-  }
-  # The second round removed its chains with remove_buffers. Given the
-  # synthesized buffers too, remove_buffers stopped on a chain of them
-  # (ODB-0440, a pin connected to a deleted net), so the last round takes
-  # each buffer out by hand: its sinks move to its input net. A buffer that
-  # drives a released cell or hangs on a released net stays.
-  if {$tag eq "route_repair"} {
-    if {[llength $chain_buffers] > 0} {
-      remove_buffers {*}$chain_buffers
-    }
-  } else {
-    set removed 0
-    foreach name $chain_buffers {
-      set inst [$block findInst $name]
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0 || [$output isDoNotTouch]
-          || [$input isDoNotTouch]} continue
-      set closed [lmap iterm [$output getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? 1 : [continue]}}]
-      if {[llength $closed] > 0} continue
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-    }
-    puts "epochs repair: $removed of [llength $chain_buffers] buffers removed"
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
   }
   set tree_master [[ord::get_db] findMaster $eco_tree_buffer]
-  set tree_prefix [dict get {route_repair eco_tree last_repair eco_last_tree} $tag]
   set tree_count 0
   proc tree_sinks {net} {
     set sinks {}
@@ -246,7 +205,7 @@ if {$tag in {route_repair last_repair}} {
     set levels 0
     while {[llength [tree_sinks $net]] > $eco_tree_group} {
       foreach group [tree_groups [tree_sinks $net] $eco_tree_group] {
-        set name $tree_prefix[incr tree_count]
+        set name eco_tree[incr tree_count]
         set buffer [odb::dbInst_create $block $tree_master $name]
         set output [odb::dbNet_create $block ${name}_y]
         set x 0
@@ -344,7 +303,7 @@ check_placement -verbose
 # On the routed block setup is repaired once more on the legal places, by
 # the sizes of new cells alone, hold after it, and the changed cells are
 # legalized again.
-if {$tag in {route_repair last_repair}} {
+if {$tag eq "route_repair"} {
   changed_parasitics
   foreach inst [$block getInsts] {
     $inst setDoNotTouch [expr {![dict exists $new_set [$inst getName]]}]

@@ -31,7 +31,14 @@ set file_name $::env(WORK_DIR)/reports/timing_${mode}_$corner.rpt
 report_slack $file_name [list $corner max $corner min]
 set report [open $file_name a]
 foreach delay {max min} {
-  set path [find_timing_paths -path_delay $delay]
+  # one path a group, of which the worst is reported
+  set paths [find_timing_paths -path_delay $delay]
+  if {[llength $paths] == 0} {
+    error "epochs timing: no $delay path in $mode at $corner"
+  }
+  set path [lindex [lsort -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+  }}} $paths] 0]
   puts $report [format "%s %s %s worst %.3f ps at %s" $mode $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }

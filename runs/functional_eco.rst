@@ -223,3 +223,49 @@ with 120 of the 151 endpoints under 0 ps after threshold swaps in the hold
 banks' staging registers. Their path leaves the committed epoch, passes the
 new ingress decision with five buffers that synthesis put into the copied
 cone in a row, and reaches the released buffer tree of the staging enable.
+
+A last threshold stage (``flow/epochs_vt.tcl``) gives the new LVT cells on
+paths under 3 ps their SLVT twins. A swap keeps the footprint and the pins,
+so every wire and the route's extraction stay valid. The resizer's own
+threshold move stopped in the global router's callback (signal 11 in
+``grt::GlobalRouter::addDirtyNet``), so the stage swaps masters itself. On
+the second route it swapped 162 cells: setup at SS stayed at -74.5 ps, and
+the failing endpoints fell from 371 to 151 (TNS -7.90 to -2.94 ns).
+
+A third round was tried and left out of the flow. It also removed the
+buffers that synthesis had put into the copied cones (624 of 640; the others
+drive released cells), built trees on 46 nets, and routed every signal net
+again. Its estimate was -10.7 ps with 4 failing endpoints, and the route's
+extraction read -104.4 ps (457 endpoints), -90.9 ps after 414 threshold
+swaps, with hold at FF +1.9 ps. Why the estimate and the route part by about
+90 ps was not analysed further in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS, estimate
+     - Setup at SS, extracted
+     - After threshold swaps
+     - Hold at FF, extracted
+   * - first repair, route of every signal net
+     - +13.2 ps
+     - -111.6 ps, 748 endpoints
+     - not run
+     - -8.5 ps
+   * - second repair with trees, route of every signal net
+     - -11.7 ps
+     - -74.5 ps, 371 endpoints
+     - -74.5 ps, 151 endpoints
+     - -6.3 ps
+   * - third repair without synthesized buffers (not kept)
+     - -10.7 ps
+     - -104.4 ps, 457 endpoints
+     - -90.9 ps, 290 endpoints
+     - +1.9 ps
+
+Each round's full route moves every released signal wire too, so the
+repair, which may change only new cells, works on estimates that the next
+route does not keep. Setup is not closed on the changed block: the best
+routed database is that of the second round, and its sign-off figures are
+in runs/release-1.3.rst.

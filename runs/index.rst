@@ -213,10 +213,42 @@ typical-only views are estimates.
      - 2,021 edges
      - 29,664 violations in the first pass, stopped
      - 9,307 cells added, 6,253 removed
+   * - Release 1.3 ECO, new cells by global placement, every signal net routed
+     - placement, repair, global and detailed route, extraction
+     - -111.6 at SS on the extraction (+13.2 on placement estimates)
+     - 16.35
+     - -8.5 at FF
+     - 0 (every signal net)
+     - 0
+     - 9,307 cells added, 6,253 removed
+   * - Release 1.3 ECO, second repair round and route
+     - trees on new nets, repair, route of every signal net
+     - -74.5 at SS on the extraction (-11.7 estimated)
+     - 7.90
+     - -6.3 at FF
+     - 0
+     - 0; the changed nets alone stayed at 383
+     - 9,627 cells added
+   * - Release 1.3 ECO, threshold swaps and fill (the block of runs/release-1.3.rst)
+     - swaps of new cells, fill, GDS, views; sign-off started
+     - -74.5 at SS (151 endpoints)
+     - 2.94
+     - -6.3 at FF (one macro pin)
+     - 0
+     - 0
+     - 10,057 cells added, 6,252 removed
+   * - Release 1.3 ECO, third repair round (not kept)
+     - synthesized buffers removed, trees, repair, route of every signal net, swaps
+     - -104.4 at SS, -90.9 after swaps (290 endpoints)
+     - 5.01
+     - +1.9 at FF
+     - 0
+     - 0
+     - 10,068 cells open to the repair
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2 and Functional ECO stage for release 1.3. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3 and Release 1.3. Routed figures come from the flow's own extraction.

@@ -14,18 +14,23 @@ in the Specification and the Interface documents under `doc/`.
 The routed wires are in `runs/route.png` and the clock trees by region in
 `runs/clock.png`, all three drawn from the block of release 1.2.
 
-**Status: release 1.2 is signed off; release 1.3 is in progress and not
-signed off.** Release 1.3 changes the rules for dropped sets and for packets
-and writes that wait while 128 or more commits pass (Design review, Review of
+**Status: release 1.2 is signed off; release 1.3 is placed and routed as an
+ECO but not signed off: setup at SS misses by 74.5 ps on the changed
+block.** Release 1.3 changes the rules for dropped sets and for packets and
+writes that wait while 128 or more commits pass (Design review, Review of
 release 1.2). The change is an ECO on the database of release 1.2: the RTL
 and bench change is `eco/epochs.patch`, applied by make to a copy, and
 `flow/epochs.mk` and `flow/epochs_layout.mk` bring the changed logic onto the
 released block (runs/functional_eco.rst). The new bench cases fail on the
 RTL of release 1.2 and pass on the patch, and the patched copy passes the
 sign-off command's bench, coverage and mutant checks. The edited database is
-equivalent to the patched synthesis. Its layout and sign-off are recorded in
-runs/functional_eco.rst as far as they have run. `make signoff` now ends with
-the sign-off of the changed block (`signoff/ocb_epochs.toml`).
+equivalent to the patched synthesis. Every released cell keeps its place and
+master; the new cells are placed around them, and every signal net is routed
+again with the clock nets held, because the new nets did not route around the
+released wires. Three rounds of repair on the routed block left setup at SS
+between -74.5 and -111.6 ps, and the best of them is the block that
+`make signoff` builds and signs off with `signoff/ocb_epochs.toml`
+(runs/release-1.3.rst).
 
 Release 1.2's release run,
 `signoff run signoff/ocb.toml --release` at f32c47e, ended in SIGNOFF PASS
@@ -77,7 +82,7 @@ Figures are from the block of release 1.2: the sign-off run of its
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 The hand-off text views of release 1.2 (LEF, Liberty at SS and FF, SDC
-of both modes at each corner) are committed in `views/` by `make views-release`, and
+of both modes at each corner) are committed in `views/release-1.2/` by `make views-release`, and
 sign-off compares them with those just built (`[[rebuilt]]`). Of the
 mutants that survived the bench, the one in the queue manager's refill
 request is caught by `+test=single_queue` and the one that keeps a pending
@@ -101,11 +106,14 @@ as they are.
 
 What stays open on release 1.3:
 
-- Its layout and sign-off are not finished (runs/functional_eco.rst).
-- The SDC views still reference every core_clk budget to the register
-  nearest the mean arrival, which is in the release unit. A reference in
-  each interface's own unit needs a change of `constraints/ocb_func.sdc`,
-  which the stages of release 1.2 read, so it waits for the next full build.
+- Setup at SS on the changed block: -74.5 ps, 151 endpoints, mostly the hold
+  banks' staging registers behind the new store decision of ingress and the
+  dropped-set registers (runs/functional_eco.rst). The ECO keeps every
+  released cell as it was, and each full route moves the wires that the
+  repair estimated. The next step is the issue's alternative, a new RTL
+  freeze of the patched RTL through the whole flow in the same outline.
+- `make signoff` from a clean checkout of a 1.3 commit has not been run, nor
+  has `signoff run --release`.
 - Writes waiting inside the inbound FIFO are decided only at its core end
   (Design review, E6). If the log stays full while `rp_` stalls for 128
   commits or more, such a write can be decided too late.
@@ -133,7 +141,7 @@ What stays open on release 1.2:
 | `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ocb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route with leaf balancing, detailed route, the last repair on the routed block (leaf balancing, slew, setup and hold, a full reroute), fill and GDS |
-| `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database; `make views-release` copies the text views into `views/`; `make picture` draws `build/ocb/route.png` |
+| `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database; `make views-release` copies the text views into `views/release-1.2/`, and `make epochs-views-release` those of the changed block into `views/`; `make picture` draws `build/ocb/route.png` |
 | `make floorplan-picture`, `make clock-picture` | `build/ocb/floorplan.png` (macros by use, fabric band, port groups, the four core_clk regions by their registers, trunk and gates) and `build/ocb/clock.png` (routed clock wires by region, io_clk and fab_clk), both drawn from the final database; copies are in `runs/` |
 | `make signoff` | the whole flow of release 1.2, the ECO of release 1.3 on it, then `signoff run signoff/ocb_epochs.toml` and the project's own checks on the changed block (`make epochs-own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make epochs-src`, `make epochs-synth`, `make epochs-edit`, `make epochs-final` | release 1.3 as an ECO: the copy of `rtl/`, `tb/` and `model/` with `eco/epochs.patch` applied, its synthesis, the netlist change on the database of release 1.2 (`scripts/eco_cones.py`, `flow/epochs_edit.tcl`), and its placement, repair, route and fill in `build/epochs/` |
