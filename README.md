@@ -112,8 +112,12 @@ What stays open on release 1.3:
   released cell as it was, and each full route moves the wires that the
   repair estimated. The next step is the issue's alternative, a new RTL
   freeze of the patched RTL through the whole flow in the same outline.
+- Hold at FF on the changed block: -6.3 ps at one hold-bank macro pin, a
+  released path whose wires the full route moved. Slew at SS: 18 pins over
+  320 ps, worst 450.8 ps at the scan input of a new flip-flop. Both stand
+  in `signoff/pending` with the setup miss.
 - `make signoff` from a clean checkout of a 1.3 commit has not been run, nor
-  has `signoff run --release`.
+  has `signoff run --release` or `--record`.
 - Writes waiting inside the inbound FIFO are decided only at its core end
   (Design review, E6). If the log stays full while `rp_` stalls for 128
   commits or more, such a write can be decided too late.
