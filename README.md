@@ -110,7 +110,7 @@ What stays open on release 1.3:
   banks' staging registers behind the new store decision of ingress and the
   dropped-set registers (runs/functional_eco.rst). The ECO keeps every
   released cell as it was, and each full route moves the wires that the
-  repair estimated. The next step is the issue's alternative, a new RTL
+  repair estimated. The next step is a new RTL
   freeze of the patched RTL through the whole flow in the same outline.
 - Hold at FF on the changed block: -6.3 ps at one hold-bank macro pin, a
   released path whose wires the full route moved. Slew at SS: 18 pins over
