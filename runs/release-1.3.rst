@@ -158,6 +158,8 @@ Sign-off
    PASS  drc          3 of 3 items passed, 1088 s
    FAIL  routing      4 of 5 items passed, 1301 s
    PASS  clocks       22 of 22 items passed, 1595 s
+   PASS  faults       8 of 8 items passed, 1809 s
+   SIGNOFF FAIL ocb_epochs (not signed off): 27 passed; failed: routing, slack, electrical, rebuilt, record; not applicable: antenna, levels
 
 The misses, each now a row of ``signoff/pending``:
 
@@ -170,7 +172,11 @@ The misses, each now a row of ``signoff/pending``:
    fail slew/func/TT: 1 pins over; worst u_ingress/previous_committed[7]$_SDFF_PP0_/SI 0.322 ns (at most 0.32)
    fail rules/Metal_Spacing/M6: 1 in routing/violations.txt: crossing_log_trunk and u_fabric_pipe/net3729 at 150.674 43.304 um
 
-The shift mode's slew items fail on the same pins. Static drop: VDD 1.73%,
+``rebuilt`` and ``record`` could not run: the run started before the views
+of this block were copied into ``views/`` ("there is no file
+views/ocb.lef"), and ``runs/signoff.csv`` has no row for ``ocb_epochs``,
+which only a run with ``--record`` adds. The frozen exceptions' copy equalled
+the built one. The shift mode's slew items fail on the same pins. Static drop: VDD 1.73%,
 VSS 2.00% at 139 mW (an estimate, since the SRAMs' power is the
 specification's figure). ``[frozen]`` passed with the exceptions that the
 edit generates (6,252 placement changes, 56 clock tree changes for the
