@@ -249,14 +249,11 @@ floorplan-picture: $(BUILD)/floorplan.png
 clock-picture: $(BUILD)/clock.png
 
 # The whole flow, then the sign-off command and the project's own checks.
-# Both run even when the first fails, so that one run shows every miss. The
-# block signed off is release 1.3, the ECO on the block of release 1.2;
-# SIGNOFF_CONFIG=signoff/ocb.toml SIGNOFF_TARGETS="final views"
-# OWN_CHECKS=own-checks signs off the base alone.
-SIGNOFF_CONFIG ?= signoff/ocb_epochs.toml
-SIGNOFF_TARGETS ?= epochs-final epochs-views build/epochs/frozen_except.toml
+# Both run even when the first fails, so that one run shows every miss.
+SIGNOFF_CONFIG ?= signoff/ocb.toml
+SIGNOFF_TARGETS ?= final views
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= epochs-own-checks
+OWN_CHECKS ?= own-checks
 signoff: $(SIGNOFF_TARGETS)
 	@failed=0; \
 	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || failed=1; \
@@ -279,5 +276,3 @@ include flow/ir.mk
 include flow/views.mk
 include formal/mutants.mk
 include flow/metal_eco.mk
-include flow/epochs.mk
-include flow/epochs_layout.mk

@@ -1,5 +1,4 @@
 CI_CONFIG ?= signoff/ocb.toml
-CI_EPOCHS_CONFIG ?= signoff/ocb_epochs.toml
 CI_PLACED_DB ?= $(BUILD)/ci/global.odb
 
 # Every step runs even after an earlier one has failed, so that one run
@@ -12,8 +11,6 @@ ci:
 	  if "$$@"; then passed=$$((passed + 1)); else echo "FAILED: $$*"; failed=$$((failed + 1)); fi; \
 	}; \
 	step "sources and testbench" signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff; \
-	step "patched copy of release 1.3" $(MAKE) --no-print-directory epochs-src; \
-	step "testbench of the patched copy" signoff run $(CI_EPOCHS_CONFIG) --only design,bench --out $(BUILD)/ci/signoff_epochs; \
 	step "placement and floorplan targets" $(MAKE) --no-print-directory ci-place; \
 	step "early sign-off" signoff run $(CI_CONFIG) --early $(CI_PLACED_DB) --out $(BUILD)/ci/signoff_early; \
 	echo "$$passed passed, $$failed failed"; \

@@ -48,10 +48,6 @@ package ocb_model_pkg;
     return epoch_after(epoch, committed) && epoch_after(restart, epoch);
   endfunction
 
-  function automatic bit epoch_at_or_after(bit [7:0] epoch, bit [7:0] reference);
-    return epoch == reference || epoch_after(epoch, reference);
-  endfunction
-
   // payload of one beat, unique per serial, beat and link
   function automatic bit [255:0] beat_data(int unsigned serial, int unsigned beat, bit inbound);
     bit [255:0] data;
@@ -106,7 +102,6 @@ package ocb_model_pkg;
     // committed epoch and dropped sets
     bit committed_known;
     bit [7:0] committed_epoch;
-    bit [7:0] last_restart;
     bit outbound_dropped [256];
     bit inbound_dropped [256];
 
@@ -210,7 +205,6 @@ package ocb_model_pkg;
         $display("model %0.3f: core reset", now);
       committed_known = 0;
       committed_epoch = 8'd0;
-      last_restart = 8'd0;
       for (int e = 0; e < 256; e++) begin
         outbound_dropped[e] = 0;
         inbound_dropped[e] = 0;
@@ -356,14 +350,16 @@ package ocb_model_pkg;
       ocb_block block;
       int slot;
 
+      // A packet is decided once, as its last beat is taken from ob_. The window of four open
+      // epochs and the wait for a free block only delay the store, so neither is modelled.
+
       // the dropped set goes before the committed epoch
       if (outbound_dropped[epoch]) begin
         packets_discarded++;
+        if (verbose)
+          $display("model %0.3f: packet %0d of dropped epoch %0d discarded", now, serial, epoch);
         return;
       end
-      if (epoch_at_or_after(epoch, last_restart))
-        for (int e = 0; e < 256; e++)
-          outbound_dropped[e] = 0;
 
       block = new();
       block.serial = serial;
@@ -434,6 +430,14 @@ package ocb_model_pkg;
 
     function void commit(bit [7:0] epoch, realtime now);
       ocb_write kept[$];
+
+      // an epoch leaves the dropped sets once it reads as after the committed epoch again
+      if (committed_known)
+        for (int e = 0; e < 256; e++)
+          if (epoch_after(8'(e), epoch) && !epoch_after(8'(e), committed_epoch)) begin
+            outbound_dropped[e] = 0;
+            inbound_dropped[e] = 0;
+          end
       committed_known = 1;
       committed_epoch = epoch;
       for (int q = 0; q < NUM_QUEUES; q++)
@@ -493,7 +497,6 @@ package ocb_model_pkg;
           outbound_dropped[e] = 1;
           inbound_dropped[e] = 1;
         end
-      last_restart = restart;
       expected_rollbacks.push_back({restart, committed});
       release_waiting();
     endfunction
@@ -714,8 +717,13 @@ package ocb_model_pkg;
       write.arrival_time = now;
       write.may_be_lost = 0;
       if (verbose)
-        $display("model %0.3f: ib write %0d epoch %0d beats %0d, committed %0d known %0d, dropped %0d, restart %0d",
-                 now, serial, epoch, beats, committed_epoch, committed_known, inbound_dropped[epoch], last_restart);
+        $display("model %0.3f: ib write %0d epoch %0d beats %0d, committed %0d known %0d, dropped %0d",
+                 now, serial, epoch, beats, committed_epoch, committed_known, inbound_dropped[epoch]);
+
+      // A write is decided as its last beat is taken on ib_, a few cycles before it reaches the
+      // core end of the FIFO. While every write arrives before the committed epoch passes it by
+      // 128 the outcome is the same. The window of four open epochs and the wait for log space
+      // are not modelled.
 
       // the FIFO holds writes until the committed epoch is known
       if (!committed_known || waiting_writes.size() > 0) begin
@@ -730,9 +738,6 @@ package ocb_model_pkg;
         replay_writes.push_back(write);
         return;
       end
-      if (epoch_at_or_after(write.epoch, last_restart))
-        for (int e = 0; e < 256; e++)
-          inbound_dropped[e] = 0;
       if (!epoch_after(write.epoch, committed_epoch))
         return;
       pending_writes.push_back(write);

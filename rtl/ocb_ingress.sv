@@ -82,6 +82,8 @@ module ocb_ingress #(
 
   // the fields of a beat that the packet decision reads
   typedef struct packed {
+    logic         dropped;
+    logic         committed;
     logic [1:0]   kind;
     logic [4:0]   device_queue;
     logic [7:0]   epoch;
@@ -89,10 +91,10 @@ module ocb_ingress #(
     logic         last;
   } header_t;
 
-  function automatic logic precedes(input logic [7:0] epoch, input logic [7:0] reference);
+  function automatic logic at_or_before(input logic [7:0] epoch, input logic [7:0] reference);
     logic [7:0] distance;
     distance = epoch - reference;
-    return distance >= 8'd128;
+    return distance == 8'd0 || distance[7];
   endfunction
 
   function automatic logic [255:0] below(input logic [7:0] limit);
@@ -127,7 +129,14 @@ module ocb_ingress #(
 
   // dropped set, one bit per epoch
   logic [255:0]          dropped_set;
-  logic [7:0]            restart_epoch;
+  logic [7:0]            previous_committed;
+
+  // outcome kept by each buffered beat
+  logic [DEPTH-1:0]      buffer_dropped;
+  logic [DEPTH-1:0]      buffer_committed;
+  logic                  captured_dropped;
+  logic                  captured_committed;
+  logic [7:0]            range_length;
 
   // head of the buffer
   // The decision reads registered copies of the two oldest beats' headers, which are
@@ -155,10 +164,11 @@ module ocb_ingress #(
   logic                  packet_long;
   logic                  queue_valid;
   logic                  in_set;
-  logic                  packet_taken;
-  logic                  set_clears;
   logic [7:0]            range_first;
   logic [255:0]          rollback_range;
+  logic [7:0]            leave_first;
+  logic [7:0]            leave_end;
+  logic [255:0]          leaving;
   logic [255:0]          kept_set;
   logic                  committed;
   logic                  slot_match;
@@ -210,10 +220,20 @@ module ocb_ingress #(
     for (int k = 0; k < 4; k++) begin
       ahead_index[k] = read_pointer + 3'(k);
       if (capture_valid && write_pointer == ahead_index[k]) begin
-        ahead[k] = {captured.kind, captured.device_queue, captured.epoch, captured.addr[3:0], captured.last};
+        ahead[k] = {
+          captured_dropped,
+          captured_committed,
+          captured.kind,
+          captured.device_queue,
+          captured.epoch,
+          captured.addr[3:0],
+          captured.last
+        };
       end
       else begin
         ahead[k] = {
+          buffer_dropped[ahead_index[k]],
+          buffer_committed[ahead_index[k]],
           buffer[ahead_index[k]].kind,
           buffer[ahead_index[k]].device_queue,
           buffer[ahead_index[k]].epoch,
@@ -238,14 +258,42 @@ module ocb_ingress #(
     end
   end
 
+  // outcome of each beat, decided when it is written into the buffer
+  // A beat that waits keeps it, because 128 commits turn the 8-bit comparison over. The
+  // dropped flag is tested ahead of the committed one, since a commit can pass the number
+  // of an abandoned epoch while its late packets are still on the link.
+  assign range_length = rollback_restart - range_first;
+  assign captured_dropped = dropped_set[captured.epoch]
+                         || (rollback_active && 8'(captured.epoch - range_first) < range_length);
+  assign captured_committed = epoch_known && at_or_before(captured.epoch, committed_epoch);
+
+  always_ff @(posedge ingress_clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (local_rst) begin
+        buffer_dropped[k] <= 1'b0;
+        buffer_committed[k] <= 1'b0;
+      end
+      else if (capture_valid && write_pointer == 3'(k)) begin
+        buffer_dropped[k] <= captured_dropped;
+        buffer_committed[k] <= captured_committed;
+      end
+      else begin
+        if (rollback_active && 8'(buffer[k].epoch - range_first) < range_length) begin
+          buffer_dropped[k] <= 1'b1;
+        end
+        if (epoch_known && at_or_before(buffer[k].epoch, committed_epoch)) begin
+          buffer_committed[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // epoch of the head packet
-  // the dropped set is tested ahead of the committed epoch, because a commit can pass
-  // the number of an abandoned epoch while its late packets are still on the link
-  assign in_set = dropped_set[head.epoch];
+  assign in_set = head.dropped;
   assign head_distance = head.epoch - committed_epoch;
 
-  // at or before the committed epoch
-  assign committed = head_distance == 8'd0 || head_distance[7];
+  // at or before the committed epoch, now or while it waited
+  assign committed = head.committed || head_distance == 8'd0 || head_distance[7];
 
   always_comb begin
     slot_match = 1'b0;
@@ -274,7 +322,6 @@ module ocb_ingress #(
 
   always_comb begin
     pop = 2'd0;
-    packet_taken = 1'b0;
     discard_next = discarding;
     error_now = 1'b0;
     error_now_code = '0;
@@ -316,7 +363,6 @@ module ocb_ingress #(
         end
         else if (!queue_valid) begin
           pop = packet_long ? 2'd2 : 2'd1;
-          packet_taken = 1'b1;
           error_now = 1'b1;
           error_now_code = ERROR_QUEUE;
         end
@@ -325,7 +371,6 @@ module ocb_ingress #(
         end
         else if (epoch_known && candidate_valid && (committed || slot_match || slot_free)) begin
           pop = packet_long ? 2'd2 : 2'd1;
-          packet_taken = 1'b1;
           store = 1'b1;
         end
       end
@@ -471,27 +516,39 @@ module ocb_ingress #(
   end
 
   // dropped set
-  // only a packet at or after the last restart epoch empties the set, since late packets
-  // of committed epochs such as the rollback's own committed epoch can still come first
-  assign set_clears = packet_taken && !in_set && !precedes(head.epoch, restart_epoch);
+  // An epoch leaves the set at the commit after which it reads as after the committed
+  // epoch again. For a move from C0 to C1 those are C0 + 128 up to C1 + 127.
   assign range_first = rollback_committed + 8'd1;
   assign rollback_range = range_first <= rollback_restart
                         ? ~below(range_first) & below(rollback_restart)
                         : ~below(range_first) | below(rollback_restart);
-  assign kept_set = set_clears ? 256'd0 : dropped_set;
+  assign leave_first = previous_committed + 8'd128;
+  assign leave_end = committed_epoch + 8'd128;
+  assign leaving = leave_first <= leave_end
+                 ? ~below(leave_first) & below(leave_end)
+                 : ~below(leave_first) | below(leave_end);
+  assign kept_set = dropped_set & ~leaving;
 
   // a rollback holds for many cycles and takes no packet, so its range is added in each of them
   always_ff @(posedge ingress_clk) begin
     if (local_rst) begin
       dropped_set <= 256'd0;
-      restart_epoch <= 8'd0;
     end
     else if (rollback_active) begin
       dropped_set <= kept_set | rollback_range;
-      restart_epoch <= rollback_restart;
     end
     else begin
       dropped_set <= kept_set;
+    end
+  end
+
+  // the gate opens in the cycle after every commit, so each move is seen
+  always_ff @(posedge ingress_clk) begin
+    if (local_rst) begin
+      previous_committed <= 8'd0;
+    end
+    else begin
+      previous_committed <= committed_epoch;
     end
   end
 

@@ -41,12 +41,6 @@ module ocb_replay_log (
     return distance == 8'd0 || distance[7];
   endfunction
 
-  function automatic logic precedes(input logic [7:0] epoch, input logic [7:0] reference);
-    logic [7:0] distance;
-    distance = epoch - reference;
-    return distance >= 8'd128;
-  endfunction
-
   function automatic logic [255:0] below(input logic [7:0] limit);
     logic [255:0] mask;
     mask = 256'd0;
@@ -103,6 +97,8 @@ module ocb_replay_log (
 
   // open epochs, oldest first
   logic [7:0]   table_epoch        [EPOCHS];
+  logic [EPOCHS-1:0] table_closed;
+  logic [EPOCHS-1:0] closed_now;
   logic [7:0]   table_header_start [EPOCHS];
   logic [8:0]   table_data_start   [EPOCHS];
   logic [2:0]   table_count;
@@ -110,8 +106,15 @@ module ocb_replay_log (
   // rollback and dropped set, one bit per epoch
   rollback_phase_t rollback_phase;
   logic [7:0]   rollback_limit;
-  logic [7:0]   restart_epoch;
   logic [255:0] dropped_set;
+  logic [7:0]   previous_committed;
+  logic [7:0]   leave_first;
+  logic [7:0]   leave_end;
+  logic [255:0] leaving;
+
+  // outcome kept by the write that waits in the intake register
+  logic         intake_dropped;
+  logic         intake_behind;
 
   // replay
   replay_state_t replay_state;
@@ -169,7 +172,7 @@ module ocb_replay_log (
   logic         store;
   logic         drop;
   logic         open_entry;
-  logic         set_clears;
+  logic         limit_known;
   logic         write_ends_in_group;
   logic         rollback_start;
   logic         rollback_merge;
@@ -199,6 +202,18 @@ module ocb_replay_log (
     end
   end
 
+  // a write that waits keeps its outcome, because 128 commits turn the comparison over
+  always_ff @(posedge log_clk) begin
+    if (local_rst || inbound_flush || !intake_valid || intake_taken) begin
+      intake_dropped <= 1'b0;
+      intake_behind <= 1'b0;
+    end
+    else begin
+      intake_dropped <= beat_in_set;
+      intake_behind <= beat_behind;
+    end
+  end
+
   always_ff @(posedge log_clk) begin
     if (fifo_valid && fifo_ready) begin
       intake_data <= fifo_data;
@@ -220,9 +235,20 @@ module ocb_replay_log (
   // during a rollback the committed epoch it names is used, whether or not the
   // checkpoint unit has already moved committed_epoch to it
   assign limit_epoch = rollback_phase == ROLLBACK_IDLE ? committed_epoch : rollback_limit;
+  assign limit_known = epoch_known || rollback_phase != ROLLBACK_IDLE;
   assign newest_epoch = table_epoch[table_count[1:0] - 2'd1];
-  assign beat_behind = at_or_before(beat_epoch, limit_epoch);
-  assign beat_joins = table_count != 3'd0 && at_or_before(beat_epoch, newest_epoch);
+  assign beat_behind = intake_behind || (limit_known && at_or_before(beat_epoch, limit_epoch));
+
+  // an entry stays closed once a commit covers it, however long its trim waits
+  always_comb begin
+    for (int i = 0; i < EPOCHS; i++) begin
+      closed_now[i] = table_closed[i] || (limit_known && at_or_before(table_epoch[i], limit_epoch));
+    end
+  end
+
+  assign beat_joins = table_count != 3'd0
+                   && !closed_now[table_count[1:0] - 2'd1]
+                   && at_or_before(beat_epoch, newest_epoch);
 
   // the replayed writes of a rollback sit at the head of the rings and count as one epoch
   assign group_pending = header_head != replay_end;
@@ -232,9 +258,7 @@ module ocb_replay_log (
 
   // trim
   // a trim moves the heads past whole epochs, so it waits while replayed writes sit ahead of them
-  assign trim_candidate = table_count != 3'd0
-                       && (epoch_known || rollback_phase != ROLLBACK_IDLE)
-                       && at_or_before(table_epoch[0], limit_epoch);
+  assign trim_candidate = table_count != 3'd0 && closed_now[0];
   assign trim_now = trim_candidate && !group_pending && !restart;
   assign trim_newest = table_count == 3'd1;
 
@@ -255,7 +279,7 @@ module ocb_replay_log (
 
   // the dropped set is tested ahead of the committed epoch, because a commit can pass
   // the number of an abandoned epoch while its late writes are still on the link
-  assign beat_in_set = dropped_set[beat_epoch];
+  assign beat_in_set = intake_dropped || dropped_set[beat_epoch];
   assign store_group = first_at_head && epoch_known && beat_in_set && (group_open || window_free) && space;
   assign store_normal = first_at_head && epoch_known && !beat_in_set && !beat_behind
                      && (beat_joins || window_free) && space;
@@ -269,14 +293,18 @@ module ocb_replay_log (
   assign intake_taken = store || drop;
 
   // dropped set
-  // only a write at or after the last restart epoch empties the set, since late writes
-  // of committed epochs such as the rollback's own committed epoch can still come first
-  assign set_clears = first_at_head && intake_taken && !beat_in_set && !precedes(beat_epoch, restart_epoch);
+  // An epoch leaves the set at the commit after which it reads as after the committed
+  // epoch again. For a move from C0 to C1 those are C0 + 128 up to C1 + 127.
   assign range_first = rollback_committed + 8'd1;
   assign rollback_range = range_first <= rollback_restart
                         ? ~below(range_first) & below(rollback_restart)
                         : ~below(range_first) | below(rollback_restart);
-  assign kept_set = set_clears ? 256'd0 : dropped_set;
+  assign leave_first = previous_committed + 8'd128;
+  assign leave_end = committed_epoch + 8'd128;
+  assign leaving = leave_first <= leave_end
+                 ? ~below(leave_first) & below(leave_end)
+                 : ~below(leave_first) | below(leave_end);
+  assign kept_set = dropped_set & ~leaving;
 
   // rollback sequence
   assign rollback_start = rollback_phase == ROLLBACK_IDLE && rollback_request && !rollback_done;
@@ -496,6 +524,21 @@ module ocb_replay_log (
   // open epoch table
   always_ff @(posedge log_clk) begin
     if (local_rst) begin
+      table_closed <= '0;
+    end
+    else if (trim_now) begin
+      table_closed <= {1'b0, closed_now[EPOCHS-1:1]};
+    end
+    else if (open_entry) begin
+      table_closed <= closed_now & ~(EPOCHS'(1) << table_count[1:0]);
+    end
+    else begin
+      table_closed <= closed_now;
+    end
+  end
+
+  always_ff @(posedge log_clk) begin
+    if (local_rst) begin
       table_count <= 3'd0;
       for (int i = 0; i < EPOCHS; i++) begin
         table_epoch[i] <= 8'd0;
@@ -528,14 +571,12 @@ module ocb_replay_log (
       rollback_phase <= ROLLBACK_IDLE;
       rollback_done <= 1'b0;
       rollback_limit <= 8'd0;
-      restart_epoch <= 8'd0;
     end
     else begin
       rollback_done <= rollback_finish;
       if (rollback_start) begin
         rollback_phase <= ROLLBACK_TRIM;
         rollback_limit <= rollback_committed;
-        restart_epoch <= rollback_restart;
       end
       else if (rollback_merge) begin
         rollback_phase <= ROLLBACK_REPLAY;
@@ -556,6 +597,16 @@ module ocb_replay_log (
     end
     else begin
       dropped_set <= kept_set;
+    end
+  end
+
+  // the gate opens in the cycle after every commit, so each move is seen
+  always_ff @(posedge log_clk) begin
+    if (local_rst) begin
+      previous_committed <= 8'd0;
+    end
+    else begin
+      previous_committed <= committed_epoch;
     end
   end
 

@@ -2226,6 +2226,407 @@ module ocb_tb;
     drain();
   endtask
 
+  // inbound writes of committed epochs, which no rollback may replay
+  bit [7:0] committed_inbound [int unsigned];
+  longint rp_writes_seen = 0;
+
+  always @(posedge core_clk)
+    if (checks_enabled && core_rst_n && rp_valid === 1'b1 && rp_ready === 1'b1 && rp_data[47:32] == 16'd0) begin
+      rp_writes_seen++;
+      if (committed_inbound.exists(rp_data[31:0]))
+        fail($sformatf("%s: write %0d of committed epoch %h replayed on rp_ (committed epoch %h)", test_name,
+                       rp_data[31:0], committed_inbound[rp_data[31:0]], model.committed_epoch));
+    end
+
+  function automatic bit block_held(int unsigned serial);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      foreach (model.queue_blocks[q][i])
+        if (model.queue_blocks[q][i].serial == serial)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // commits up to target in moves of at most step epochs, random moves for step 0
+  task automatic commit_to(inout bit [7:0] committed, input bit [7:0] target, input int step);
+    int left;
+    int move;
+    left = int'(8'(target - committed));
+    while (left > 0) begin
+      move = step > 0 ? step : random_range(1, 127);
+      if (move > left)
+        move = left;
+      committed = committed + 8'(move);
+      commit(committed);
+      left -= move;
+    end
+    wait_ck_idle();
+  endtask
+
+  // a late packet and write of an epoch still in the dropped sets
+  task automatic send_late(bit [7:0] epoch, string label);
+    int unsigned discarded;
+    int waited;
+    discarded = model.packets_discarded;
+    send_write(random_range(0, NUM_QUEUES - 1), epoch, random_range(1, 2));
+    send_inbound(epoch, random_range(1, 3));
+    wait_ob_idle();
+    wait_ib_idle();
+    cycles(60);
+    waited = 0;
+    while (model.replay_waiting() > 0 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.packets_discarded == discarded)
+      fail($sformatf("%s: the model kept a late packet of dropped epoch %h at committed epoch %h", label, epoch,
+                     model.committed_epoch));
+    if (model.replay_waiting() > 0)
+      fail($sformatf("%s: late write of dropped epoch %h not replayed at committed epoch %h, %0d epochs past it", label,
+                     epoch, model.committed_epoch, int'(8'(model.committed_epoch - epoch))));
+    wait_credits();
+  endtask
+
+  // A fresh packet and write of an epoch that has left the dropped sets are stored and logged as
+  // open, then released and trimmed by the commit of their epoch.
+  task automatic expect_reused(inout bit [7:0] committed, input bit [7:0] epoch, input string label);
+    int unsigned serial;
+    int unsigned write_serial;
+    longint replays;
+    int waited;
+    serial = next_serial;
+    send_write(random_range(0, NUM_QUEUES - 1), epoch, 2);
+    write_serial = next_serial;
+    send_inbound(epoch, 2);
+    replays = rp_writes_seen;
+    wait_ob_idle();
+    wait_ib_idle();
+    cycles(60);
+    if (rp_writes_seen != replays)
+      fail($sformatf("%s: write of epoch %h replayed on rp_ at committed epoch %h, though the epoch left the dropped set",
+                     label, epoch, committed));
+    commit(epoch);
+    committed = epoch;
+    wait_ck_idle();
+    committed_inbound[write_serial] = epoch;
+    waited = 0;
+    while (block_held(serial) && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (block_held(serial))
+      fail($sformatf("%s: packet %0d of epoch %h, sent after the epoch left the dropped set, not released after its commit",
+                     label, serial, epoch));
+    wait_credits();
+  endtask
+
+  // rollback dropping two epochs, then commits 252 epochs on in moves of at most step
+  task automatic wrap_round(inout bit [7:0] committed, input int step, input string label);
+    bit [7:0] base;
+    base = committed;
+    send_write(0, base + 8'd1, 2);
+    send_inbound(base + 8'd1, 2);
+    send_write(1, base + 8'd2, 1);
+    send_inbound(base + 8'd2, 1);
+    wait_ob_idle();
+    wait_ib_idle();
+    cycles(60);
+    rollback(base, base + 8'd3);
+    wait_ck_idle();
+    commit_to(committed, base + 8'd3, 3);
+    commit_to(committed, base + 8'd128, step);
+    send_late(base + 8'd1, label);
+    send_late(base + 8'd2, label);
+    if (step < 0) begin
+      // each epoch leaves on the commit that puts it 129 behind
+      commit_to(committed, base + 8'd130, 1);
+      expect_reused(committed, base + 8'd1, label);
+      return;
+    end
+    commit_to(committed, base + 8'd255, step);
+    expect_reused(committed, base + 8'd1, label);
+    drain();
+  endtask
+
+  // two rollbacks on idle links, the second one apart epochs after the first
+  task automatic two_rollbacks(inout bit [7:0] committed, input int apart, input string label);
+    bit [7:0] base;
+    bit [7:0] second;
+    base = committed;
+    send_write(2, base + 8'd2, 1);
+    send_inbound(base + 8'd2, 2);
+    wait_ob_idle();
+    wait_ib_idle();
+    cycles(60);
+    rollback(base, base + 8'd3);
+    wait_ck_idle();
+    commit_to(committed, base + 8'(apart), 0);
+    second = committed;
+    rollback(second, second + 8'd3);
+    wait_ck_idle();
+    commit_to(committed, second + 8'd3, 3);
+    commit_to(committed, second + 8'd128, 0);
+    send_late(second + 8'd1, label);
+    send_late(second + 8'd2, label);
+    expect_reused(committed, base + 8'd1, label);
+    drain();
+  endtask
+
+  // the widest dropped range, with late traffic at the last commit before each probed epoch leaves
+  task automatic widest_range(inout bit [7:0] committed, input string label);
+    bit [7:0] base;
+    int offset;
+    base = committed;
+    for (int e = 1; e <= 4; e++) begin
+      send_write(e, base + 8'(e), 1);
+      send_inbound(base + 8'(e), 1);
+    end
+    wait_ob_idle();
+    wait_ib_idle();
+    cycles(60);
+    rollback(base, base + 8'd127);
+    wait_ck_idle();
+    commit_to(committed, base + 8'd127, 127);
+    offset = 1;
+    forever begin
+      commit_to(committed, base + 8'(offset + 127), 0);
+      send_late(base + 8'(offset), label);
+      if (offset == 126)
+        break;
+      send_late(base + 8'd126, label);
+      offset += random_range(5, 20);
+      if (offset > 126)
+        offset = 126;
+    end
+    commit_to(committed, base + 8'd255, 0);
+    expect_reused(committed, base + 8'd1, label);
+    drain();
+  endtask
+
+  // The commit that a rollback applies clears epochs that its own range then adds back.
+  task automatic rollback_ahead(inout bit [7:0] committed, input int ahead, input string label);
+    bit [7:0] named;
+    named = committed + 8'(ahead);
+    rollback(named, named + 8'd127);
+    wait_ck_idle();
+    committed = named;
+    send_late(named + 8'd1, label);
+    send_late(named + 8'(129 - ahead), label);
+    send_late(named + 8'd126, label);
+    commit_to(committed, named + 8'd127, 127);
+    send_late(named + 8'd126, label);
+    drain();
+  endtask
+
+  task automatic test_epoch_wrap();
+    bit [7:0] committed;
+    start_up();
+    committed = 8'h0a;
+    establish(committed);
+    rp_ready_percent = 80;
+    wrap_round(committed, 1, "single commits");
+    wrap_round(committed, 127, "commits of 127");
+    wrap_round(committed, 0, "random commits");
+    wrap_round(committed, -1, "leave at 129");
+    drain();
+
+    // from committed epoch 0a again, so that 0b and 0c are dropped
+    commit_to(committed, 8'h0a, 0);
+    two_rollbacks(committed, 126, "rollbacks 126 apart");
+    two_rollbacks(committed, 124, "rollbacks 124 apart");
+    widest_range(committed, "126 epochs dropped");
+    rollback_ahead(committed, 100, "rollback 100 ahead");
+    rollback_ahead(committed, 127, "rollback 127 ahead");
+  endtask
+
+  // A full hold buffer holds committed packets in the receive buffer while the committed epoch
+  // moves past them by more than 128. Queue 0 is paused and the device stalls the other queues,
+  // because the configuration write that resumes queue 0 is applied only behind the held packets.
+  task automatic pause_hold(inout bit [7:0] committed, input int count, input int step);
+    bit [7:0] base;
+    int waited;
+    base = committed;
+
+    // late packets of base + 1 wait among them
+    rollback(base, base + 8'd2);
+    wait_ck_idle();
+    send_config(0, 32'd1, base);
+    for (int i = 0; i < 224; i++)
+      send_write(0, base, 1);
+    wait_ob_idle();
+    cycles(100);
+    dv_ready_percent = 0;
+
+    // one packet at a time until one waits for a free block
+    waited = 0;
+    while (sender_credits == RECEIVE_BEATS && waited < 100) begin
+      send_write(1 + waited % 3, base, 1);
+      wait_ob_idle();
+      cycles(40);
+      waited++;
+    end
+    send_doorbell(1, base);
+    send_write(2, base, 1);
+    send_write(3, base + 8'd1, 1);
+    send_write(1, base, 1);
+    send_doorbell(2, base + 8'd1);
+    send_write(3, base, 1);
+    send_write(1, base, 1);
+    wait_ob_idle(200);
+    cycles(100);
+    if (sender_credits != 0)
+      fail($sformatf("pause_wrap: receive buffer not held by a full hold buffer: the sender holds %0d credits",
+                     sender_credits));
+
+    commit_to(committed, base + 8'd2, 2);
+    commit_to(committed, base + 8'(count), step);
+    cycles(20);
+    send_config(0, 32'd0, committed);
+    dv_ready_percent = 100;
+    waited = 0;
+    while ((model.committed_waiting() > 0 || ob_pending.size() > 0 || ob_busy) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.committed_waiting() > 0)
+      fail($sformatf("pause_wrap: %0d blocks of epoch %h, taken from ob_ while it was committed, held after %0d commits and the resume; first %s",
+                     model.committed_waiting(), base, count, model.first_waiting()));
+    wait_credits();
+
+    // A late packet stored as open would be released by this commit. After 129 commits the number
+    // is out of reach, and a rollback would cut what a wrong epoch comparison left open.
+    if (count == 129) begin
+      rollback(committed, committed + 8'd2);
+      wait_ck_idle();
+      committed = committed + 8'd2;
+    end
+    else
+      committed = base + 8'd1;
+    commit(committed);
+    drain();
+  endtask
+
+  task automatic test_pause_wrap();
+    bit [7:0] committed;
+    start_up();
+    committed = 8'h10;
+    establish(committed);
+    pause_hold(committed, 200, 0);
+    pause_hold(committed, 129, 127);
+    pause_hold(committed, 140, 1);
+  endtask
+
+  // Late writes of a dropped epoch wait for replay with rp_ stalled while a logged epoch behind
+  // them commits and the committed epoch moves count epochs on. New writes of a nearby number
+  // then arrive and a rollback drops them.
+  task automatic replay_hold(inout bit [7:0] committed, input int count, input int step);
+    bit [7:0] base;
+    bit [7:0] held;
+    bit [7:0] fresh;
+    int unsigned serials[$];
+    int waited;
+    base = committed;
+    held = base + 8'd2;
+    rollback(base, held);
+    wait_ck_idle();
+    rp_ready_percent = 0;
+    send_inbound(base + 8'd1, 3);
+    send_inbound(base + 8'd1, 1);
+    wait_ib_idle();
+    cycles(60);
+    if (model.replay_waiting() == 0)
+      fail("replay_stall: late writes of the dropped epoch not waiting for replay");
+    for (int i = 0; i < 3; i++) begin
+      serials.push_back(next_serial);
+      send_inbound(held, 2);
+      send_write(i, held, 2);
+    end
+    wait_ib_idle();
+    wait_ob_idle();
+    cycles(60);
+    commit_to(committed, held, 2);
+    foreach (serials[i])
+      committed_inbound[serials[i]] = held;
+    commit_to(committed, held + 8'(count), step);
+    cycles(20);
+
+    // numbers after the committed epoch that a stale open entry would take
+    fresh = count == 129 ? held - 8'd1 : held;
+    for (int i = 0; i < 3; i++)
+      send_inbound(fresh, 1 + i);
+    wait_ib_idle();
+    cycles(60);
+    rollback(committed, fresh + 8'd1);
+    waited = 0;
+    while (!rollback_in_progress && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(20);
+    rp_ready_percent = 100;
+    wait_ck_idle();
+    committed = fresh + 8'd1;
+    commit(committed);
+    drain();
+  endtask
+
+  // A late write waits at the core end of the FIFO behind a full log while the committed epoch
+  // moves count epochs on. It keeps the outcome that it had on arrival and is replayed.
+  task automatic intake_hold(inout bit [7:0] committed, input int count);
+    bit [7:0] base;
+    int unsigned serial;
+    int waited;
+    base = committed;
+    send_config(2, 32'd255, base);
+    rollback(base, base + 8'd2);
+    wait_ck_idle();
+    rp_ready_percent = 0;
+    for (int i = 0; i < 15; i++)
+      send_inbound(base + 8'd1, 16);
+    wait_ib_idle();
+    cycles(60);
+
+    // the log watermark at 255 reports a full log
+    waited = 0;
+    while (!model.last_watermark[1] && waited < 40) begin
+      send_inbound(base + 8'd1, 1);
+      wait_ib_idle();
+      cycles(30);
+      waited++;
+    end
+    if (!model.last_watermark[1])
+      fail("replay_stall: the log did not report itself full");
+    serial = next_serial;
+    send_inbound(base + 8'd1, 2);
+    wait_ib_idle();
+    cycles(60);
+    commit_to(committed, base + 8'd2, 2);
+    commit_to(committed, base + 8'(count), 0);
+    cycles(20);
+    rp_ready_percent = 100;
+    waited = 0;
+    while (model.replay_waiting() > 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.replay_waiting() > 0)
+      fail($sformatf("replay_stall: late write %0d of dropped epoch %h, held behind a full log while %0d commits passed, not replayed; first %s",
+                     serial, base + 8'd1, count, model.first_waiting()));
+    send_config(2, 32'd192, committed);
+    drain();
+  endtask
+
+  task automatic test_replay_stall();
+    bit [7:0] committed;
+    start_up();
+    committed = 8'h30;
+    establish(committed);
+    replay_hold(committed, 130, 1);
+    replay_hold(committed, 129, 127);
+    replay_hold(committed, 200, 0);
+    replay_hold(committed, 255, 0);
+    intake_hold(committed, 200);
+  endtask
+
   // run
   initial begin
     real limit;
@@ -2259,9 +2660,20 @@ module ocb_tb;
       "core_reset": test_core_reset();
       "io_reset": test_io_reset();
       "errors": test_errors();
-      "epochs": test_epochs();
+      "epochs": begin
+        test_epochs();
+        drain();
+        test_epoch_wrap();
+        drain();
+        test_pause_wrap();
+        drain();
+        test_replay_stall();
+      end
       "reset_min": test_reset_min();
       "protocol": test_protocol();
+      "epoch_wrap": test_epoch_wrap();
+      "pause_wrap": test_pause_wrap();
+      "replay_stall": test_replay_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
