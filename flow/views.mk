@@ -2,7 +2,7 @@ MODEL_CHECK_DB ?= $(BUILD)/final.odb
 MODEL_CHECK_SDC ?= $(SDC_FUNC)
 MODEL_CHECK_DIR ?= $(BUILD)/checks/model
 MODEL_SELFTEST := $(MODEL_CHECK_DIR)/selftest
-RELEASE_DIR ?= views/release-1.2
+RELEASE_DIR ?= views
 
 # Ports that the functional mode leaves without a path: scan_en is held low
 # by case analysis, and the unused ck_ request and response bits.

@@ -87,33 +87,33 @@ reason = "synchronized core_rst and io_rst, each carried into the other domain a
 [power]
 workload = "test=workload"
 
-# hand-off views, committed by make views-release from the signed-off block
+# hand-off views of release 1.3, committed by make views-release
 [[rebuilt]]
-committed = "views/release-1.2/ocb.lef"
+committed = "views/ocb.lef"
 built = "build/ocb/views/ocb.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/ocb_slow.lib"
+committed = "views/ocb_slow.lib"
 built = "build/ocb/views/ocb_slow.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/ocb_fast.lib"
+committed = "views/ocb_fast.lib"
 built = "build/ocb/views/ocb_fast.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/ocb_func_slow.sdc"
+committed = "views/ocb_func_slow.sdc"
 built = "build/ocb/views/ocb_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.2/ocb_func_fast.sdc"
+committed = "views/ocb_func_fast.sdc"
 built = "build/ocb/views/ocb_func_fast.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.2/ocb_shift_slow.sdc"
+committed = "views/ocb_shift_slow.sdc"
 built = "build/ocb/views/ocb_shift_slow.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.2/ocb_shift_fast.sdc"
+committed = "views/ocb_shift_fast.sdc"
 built = "build/ocb/views/ocb_shift_fast.sdc"
 
 # faults of the project's own checks
