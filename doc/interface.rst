@@ -76,13 +76,18 @@ lost. ``ib_ready`` is low from the time the core reset reaches the io_clk
 domain until its release has crossed back.
 
 A reset of the io domain clears every io_clk flip-flop and both ends of both
-asynchronous FIFOs. Blocks in the outbound FIFO and in the device port are
-lost, and they count as released: they are not sent again. The release unit
-drops the rest of a block that it was writing into the FIFO, so the first
-``dv_`` beat after the reset is the first beat of a block. The replay log drops
-the inbound write that it was receiving, rewinds to the end of the last complete
-write and takes the next beat as the first beat of a write. The hold buffer,
-the queues and the committed epoch are kept.
+asynchronous FIFOs. A block is lost if any of its beats is in the device port or
+the outbound FIFO when the reset reaches the io_clk domain, or is written into
+the FIFO before the reset reaches the FIFO's core end. The release unit drops
+the rest of a block that it was writing into the FIFO then, so the first ``dv_``
+beat after the reset is the first beat of a block. Lost blocks count as released
+and are not sent again. At most 12 beats are never sent: three in the device
+port, eight in the FIFO and the second beat that the release unit drops. With
+the first beat of a block that had already left on ``dv_``, the lost blocks hold
+at most 13 beats. The replay log drops the inbound write that it was receiving,
+rewinds to the end of the last complete write and takes the next beat as the
+first beat of a write. The hold buffer, the queues and the committed epoch are
+kept.
 
 Transfers on a port whose logic is in reset are not accepted. After a reset
 ends, a port may be used in the first cycle in which its ready or credit allows
@@ -161,11 +166,17 @@ A packet with kind 3, a doorbell or configuration packet without ``ob_last``,
 or a write whose second beat lacks ``ob_last`` is malformed. Its beats are
 discarded up to and including the next beat with ``ob_last``, their credits are
 returned and an error response is sent. A write or doorbell with a queue at or
-above ``NUM_QUEUES`` is discarded in the same way.
+above ``NUM_QUEUES`` is discarded in the same way. A packet with several faults
+is reported once, for the first fault in this order: kind 3 (0x11), a missing
+``ob_last`` (0x12), then an unknown register (0x13) or queue (0x10).
 
-Each accepted beat is acknowledged by a credit when its packet leaves the
-receive buffer, whether the packet was stored, discarded or applied as
-configuration. Accepted packets are handled strictly in arrival order.
+Each accepted beat is acknowledged by a credit once it leaves the receive
+buffer, whether its packet was stored, discarded or applied as configuration. A
+well-formed packet leaves as a whole. The beats of a malformed packet leave one
+at a time as they reach the head of the buffer, so a malformed run longer than
+the eight-beat buffer is drained, and its error is reported once the fault is
+seen, without waiting for the last beat. Accepted packets are handled strictly
+in arrival order.
 
 Epochs
 ~~~~~~
@@ -175,7 +186,9 @@ Epochs are 8-bit serial numbers. Epoch *e* is after epoch *c* when
 committed epoch *C* is the last one committed. Every packet and inbound write
 must reach the block before *C* passes its epoch by 128, and every epoch that a
 link sends is after *C* or at most 127 before it, because a serial number
-cannot be told apart from one 256 later. A packet is handled by its epoch *e*:
+cannot be told apart from one 256 later. Configuration packets and packets that
+are discarded with an error are handled when they reach the head of the receive
+buffer, whatever their epoch. A write or doorbell is handled by its epoch *e*:
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +209,7 @@ cannot be told apart from one 256 later. A packet is handled by its epoch *e*:
 A packet's outcome is decided when the block takes it from ``ob_``, and a
 packet that waits in the receive buffer keeps it while *C* moves. A packet of
 an open epoch becomes committed when a commit covers its epoch. A rollback
-discards the buffered packets of its dropped range.
+discards the buffered writes and doorbells of its dropped range.
 
 While *C* is unknown, after a core reset, no credit is returned, so no packet
 arrives.
@@ -323,8 +336,9 @@ rollback that breaks either rule is ignored and reported as an error. A valid
 rollback first acts as a commit of *C'* where *C'* is after *C*. Then the
 epochs after *C'* and before *R* form the dropped range, and:
 
-#. Ingress stops taking packets from the receive buffer. Every packet of the
-   dropped range, buffered, partly received or arriving later, is discarded.
+#. Ingress stops taking packets from the receive buffer. Every write and
+   doorbell of the dropped range, buffered, partly received or arriving later,
+   is discarded.
 #. Release finishes the block that it is sending and picks no more.
 #. Every queue is cut back to its last committed block, and every block of the
    dropped range returns to the free pool.
@@ -334,6 +348,10 @@ epochs after *C'* and before *R* form the dropped range, and:
    of the re-execution that are logged meanwhile stay for their commit.
 #. A rollback-done response is sent once the queues are cut back and no write
    of the dropped range is left in the log.
+
+No packet or write of *R* or a later epoch may reach the block before the
+rollback is taken, because the rollback drops such a packet and replays such a
+write.
 
 Each link keeps its own dropped set of epochs. A rollback adds its dropped
 range to the set and keeps what an earlier rollback put there. An epoch leaves
@@ -351,9 +369,10 @@ the dropped set is replayed, even after a commit has passed its epoch number.
 In the window of four open epochs, the inbound writes of the dropped set that
 wait for replay count as one epoch.
 
-``ck_req_ready`` is low from the cycle after a rollback is taken until its
-rollback-done response has been sent. A commit or rollback that follows a
-rollback therefore waits for it. Commits are taken one a cycle.
+``ck_req_ready`` is low from the cycle after a valid rollback is taken until
+its rollback-done response has been sent. A commit or rollback that follows a
+rollback therefore waits for it. A rollback that breaks a rule holds
+``ck_req_ready`` low for one cycle. Commits are taken one a cycle.
 
 Responses
 ~~~~~~~~~
@@ -374,9 +393,13 @@ Responses
      - error
      - ``[7:0]`` code, ``[27]`` earlier errors were lost
 
-A watermark response is sent whenever either bit changes, with both bits as they
-are when it is sent. After a core reset both bits are low, and the reset itself
-sends no response. Error codes:
+A watermark response is sent when either bit differs from the bits last sent,
+with both bits as they are when it is sent. The buffer bit follows the count of
+blocks that hold packets by up to four core cycles, and the log bit follows the
+count of data beats in the log by one. A watermark write reaches the buffer bit
+one cycle after it takes effect and the log bit one or two cycles after. A
+change that is undone within that time may send no response. After a core reset
+both bits are low, and the reset itself sends no response. Error codes:
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +421,11 @@ sends no response. Error codes:
    * - 0x13
      - configuration write to an unknown register
 
-Errors wait in a four-entry queue. When it is full, a new error is lost and the
-next error response sent has bit 27 set. Where several responses are ready in
-one cycle, rollback done goes first, then an error, then a watermark.
+Four errors can wait behind the response on the port, and an error that finds
+no room is lost. Bit 27 is then set in the next error response put on the port
+after the loss, and a response already on the port keeps its bits. Where
+several responses are ready in one cycle, rollback done goes first, then an
+error, then a watermark.
 
 Replay port (``rp_``)
 ----------------------

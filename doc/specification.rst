@@ -303,9 +303,9 @@ Epochs
 Epochs are 8-bit serial numbers. At most four uncommitted epochs are open at a
 time. The window is checked where the traffic enters its store: in ingress for
 ``ob_`` packets and at the core end of the inbound FIFO for ``ib_`` writes. A
-packet of a fifth epoch stays at the head of the receive buffer, and its credits
-are not returned. An inbound write of a fifth epoch stays in the log's intake
-register at the core end of the inbound FIFO.
+write or doorbell of a fifth epoch stays at the head of the receive buffer, and
+its credits are not returned. An inbound write of a fifth epoch stays in the
+log's intake register at the core end of the inbound FIFO.
 
 For each open epoch, the queue manager records the first block of that epoch in
 each queue, and the free bitmap keeps a 256-bit mask of the blocks allocated in
@@ -353,9 +353,9 @@ sequence is:
 #. The checkpoint unit takes the message, applies it as a commit of C' where
    C' is after the committed epoch, records the dropped range and holds
    ``ck_req_ready`` low.
-#. Ingress stops taking packets from the receive buffer. Packets of the
-   dropped range, whether buffered, partly received or arriving later, are
-   discarded, their credits are returned and their fresh blocks are freed.
+#. Ingress stops taking packets from the receive buffer. Writes and doorbells
+   of the dropped range, whether buffered, partly received or arriving later,
+   are discarded, their credits are returned and their fresh blocks are freed.
 #. Release sends the blocks already granted and grants no more, and the queue
    manager waits for the release pipeline and the spare grant entry to empty.
 #. Each queue's tail is set back to the first block of its oldest dropped
@@ -376,8 +376,9 @@ two thermometer decoders build from the two values. The old committed epoch is
 a register of each unit, loaded at every edge of its gated clock, and both
 gates open in the cycle after a commit is taken. A rollback's own commit and
 its range can meet in one update, and the range is applied after the clear. On
-``ob_`` the packets of the set are discarded. On ``ib_`` the writes of the set
-may still be in the inbound FIFO, or crossing it, when the rollback is taken.
+``ob_`` the writes and doorbells of the set are discarded. On ``ib_`` the
+writes of the set may still be in the inbound FIFO, or crossing it, when the
+rollback is taken.
 They are logged when they reach the core end and replayed in arrival order
 behind the writes already in the log. The replayed writes at the head of the
 log count as one epoch in the log's window of four.

@@ -67,9 +67,9 @@ reason = "bits 27:16 of a ck_ request carry no field and are ignored"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo.wr_gray", "*fifo.rd_gray", "*fifo.wr_binary", "*fifo.rd_binary"]
+from = ["*fifo.wr_gray", "*fifo.rd_gray", "*fifo.wr_binary[3]", "*fifo.rd_binary[3]"]
 stages = 3
-reason = "Gray pointers of the outbound and inbound asynchronous FIFOs, each into a three-stage ocb_sync. Synthesis merges the top Gray bit with the equal binary bit."
+reason = "Gray pointers of the outbound and inbound asynchronous FIFOs, each into a three-stage ocb_sync. The top Gray bit equals bit 3 of the binary pointer, and synthesis keeps one register for both."
 
 [[crossing]]
 scheme = "qualified"
