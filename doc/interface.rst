@@ -207,7 +207,8 @@ Storage and release
 The hold buffer has 256 blocks of 64 bytes. Each queue owns one empty block as
 its tail, so 248 blocks hold packets. A packet takes one block, whether it has
 one beat or two. While no block is free, the packet at the head of the receive
-buffer waits, with its credits.
+buffer waits, with its credits, and paused queues release their eligible blocks
+meanwhile (Configuration registers).
 
 Blocks of one queue leave on ``dv_`` in the order in which their packets were
 accepted, so a doorbell leaves only after every earlier write of its queue. A
@@ -240,8 +241,9 @@ any packet accepted after it is stored.
      - ``QUEUE_PAUSE``
      - 23:0
      - 0
-     - A queue whose bit is set is not picked for release. Packets are still
-       stored. Bits at or above ``NUM_QUEUES`` are ignored.
+     - A queue whose bit is set is not picked for release, except while the
+       packet at the head of the receive buffer waits for a free block.
+       Packets are still stored. Bits at or above ``NUM_QUEUES`` are ignored.
    * - 1
      - ``BUFFER_WATERMARK``
      - 8:0
@@ -256,7 +258,8 @@ any packet accepted after it is stored.
 
 A write to any other register number is discarded with an error response. A
 pause stops picks of its queue at most two cycles after the packet leaves the
-receive buffer. A block picked before then is sent.
+receive buffer, and again at most two cycles after a packet that waited for a
+free block is stored. A block picked before then is sent.
 
 Checkpoint messages (``ck_``)
 ------------------------------

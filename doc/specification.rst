@@ -331,7 +331,11 @@ descriptor is not compared with the committed epoch. A comparison of 8-bit
 serial numbers holds only while the two are less than 128 apart. A committed
 block that waits behind a stalled device while 128 further commits pass would
 read as uncommitted and would stay in the buffer. The position in the list does
-not age.
+not age. A queue whose ``QUEUE_PAUSE`` bit is set is not eligible, except while
+the packet at the head of the receive buffer waits for a free block. Ingress
+registers that wait, and the queue manager clears its pause mask with it ahead
+of the eligibility register, because a paused queue can hold every block while
+the write that resumes it waits behind that packet.
 
 The eligibility vector is registered from the next state of each queue, so that
 a queue granted in one cycle is seen with its new head two cycles later. The
@@ -339,7 +343,11 @@ two-entry descriptor cache holds the head block and its successor, and a grant
 prefetches the descriptor after the successor. A read that lands in an empty
 head entry fetches that block's successor in the next cycle, so that a queue
 whose successor was lost to a descriptor port conflict is back to one grant
-every second cycle after one slow pick. A queue that becomes empty issues no
+every second cycle after one slow pick. A read that waits for the port behind
+ingress appends is kept. A queue without a cached head is not eligible, so its
+refill goes ahead of prefetches and chained reads, and a dropped prefetch or
+chained read is issued later as a refill. The arbiter therefore passes over a
+backlogged queue in at most one round. A queue that becomes empty issues no
 refresh read, and a refresh of a row that was written after the read was issued
 is discarded.
 

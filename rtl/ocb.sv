@@ -118,6 +118,7 @@ module ocb #(
   logic [31:0]             config_data;
   logic                    error_valid;
   logic [7:0]              error_code;
+  logic                    block_wait;
   logic                    ingress_quiet;
   logic                    ingress_feeding;
   logic                    ingress_active;
@@ -376,6 +377,7 @@ module ocb #(
     .config_data       (config_data),
     .error_valid       (error_valid),
     .error_code        (error_code),
+    .block_wait        (block_wait),
     .quiet             (ingress_quiet),
     .feeding           (ingress_feeding),
     .active            (ingress_active)
@@ -454,6 +456,7 @@ module ocb #(
     .append_slot      (append_slot),
     .slot_open        (slot_open),
     .queue_pause      (queue_pause),
+    .block_wait       (block_wait),
     .pick_enable      (epoch_known && !rollback_active),
     .cut              (cut),
     .grant_valid      (grant_valid),

@@ -53,6 +53,8 @@ module ocb_ingress #(
   output logic                    error_valid,
   output logic [7:0]              error_code,
 
+  output logic                    block_wait,
+
   output logic                    quiet,
   output logic                    feeding,
   output logic                    active
@@ -177,6 +179,7 @@ module ocb_ingress #(
   logic [1:0]            free_slot;
   logic [1:0]            own_slot;
   logic                  store;
+  logic                  block_wait_next;
   logic [7:0]            store_row;
   logic                  mask_found;
   logic [1:0]            mask_slot;
@@ -326,6 +329,7 @@ module ocb_ingress #(
     error_now = 1'b0;
     error_now_code = '0;
     store = 1'b0;
+    block_wait_next = 1'b0;
     config_valid = 1'b0;
     if (decide) begin
       if (discarding) begin
@@ -369,9 +373,14 @@ module ocb_ingress #(
         else if (in_set) begin
           pop = packet_long ? 2'd2 : 2'd1;
         end
-        else if (epoch_known && candidate_valid && (committed || slot_match || slot_free)) begin
-          pop = packet_long ? 2'd2 : 2'd1;
-          store = 1'b1;
+        else if (epoch_known && (committed || slot_match || slot_free)) begin
+          if (candidate_valid) begin
+            pop = packet_long ? 2'd2 : 2'd1;
+            store = 1'b1;
+          end
+          else begin
+            block_wait_next = 1'b1;
+          end
         end
       end
     end
@@ -557,10 +566,12 @@ module ocb_ingress #(
     if (local_rst) begin
       append_valid <= 1'b0;
       error_valid <= 1'b0;
+      block_wait <= 1'b0;
     end
     else begin
       append_valid <= store;
       error_valid <= error_now;
+      block_wait <= block_wait_next;
     end
   end
 

@@ -13,6 +13,7 @@ module ocb_queue_mgr #(
 
   input  logic [3:0]              slot_open,
   input  logic [NUM_QUEUES-1:0]   queue_pause,
+  input  logic                    block_wait,
   input  logic                    pick_enable,
   input  logic                    cut,
 
@@ -97,6 +98,7 @@ module ocb_queue_mgr #(
   logic                  grant_load;
 
   // arbitration
+  logic [NUM_QUEUES-1:0] pause_mask;
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] eligible_next;
   logic [NUM_QUEUES-1:0] last_pick;
@@ -126,6 +128,9 @@ module ocb_queue_mgr #(
 
   logic [NUM_QUEUES-1:0] refill_pointer;
   logic [NUM_QUEUES-1:0] refill_need;
+  logic [NUM_QUEUES-1:0] refill_head;
+  logic [NUM_QUEUES-1:0] refill_request;
+  logic                  refill_first;
   logic [NUM_QUEUES-1:0] refill_winner;
   logic [7:0]            refill_row;
   logic                  prefetch_valid;
@@ -190,9 +195,13 @@ module ocb_queue_mgr #(
   end
 
   // eligibility, registered for the next pick
+  // Paused queues stay eligible while the head packet of ingress waits for a free block,
+  // because only a release can free the block that the packet and the packets behind it need.
+  assign pause_mask = block_wait ? '0 : queue_pause;
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      eligible_next[q] = pick_enable && head_valid[q] && !at_boundary[q] && !queue_pause[q];
+      eligible_next[q] = pick_enable && head_valid[q] && !at_boundary[q] && !pause_mask[q];
     end
   end
 
@@ -235,11 +244,11 @@ module ocb_queue_mgr #(
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (pick[q]) begin
         if (successor_valid[q]) begin
-          prefetch_valid = !successor_last[q];
+          prefetch_valid = !fetch_hold && !refill_first && !successor_last[q];
           prefetch_row = successor_entry[q].next;
         end
         else begin
-          prefetch_valid = land[q] && read_next_is_data;
+          prefetch_valid = !fetch_hold && !refill_first && land[q] && read_next_is_data;
           prefetch_row = read_entry.next;
         end
       end
@@ -263,13 +272,17 @@ module ocb_queue_mgr #(
   // that is written after it was issued
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      refill_need[q] = pick_enable
-                    && !in_flight[q]
-                    && ((!head_valid[q] && !empty[q]) || (head_valid[q] && !successor_valid[q] && !head_last[q]));
+      refill_head[q] = pick_enable && !in_flight[q] && !head_valid[q] && !empty[q];
+      refill_need[q] = refill_head[q]
+                    || (pick_enable && !in_flight[q] && head_valid[q] && !successor_valid[q] && !head_last[q]);
     end
   end
 
-  assign refill_winner = round_robin(refill_need, refill_pointer);
+  // A queue without a cached head is not eligible, so its refill goes ahead of prefetches
+  // and chained reads. Otherwise the arbiter passes over it for as long as grants go on.
+  assign refill_first = !fetch_hold && refill_head != '0;
+  assign refill_request = refill_head != '0 ? refill_head : refill_need;
+  assign refill_winner = round_robin(refill_request, refill_pointer);
 
   always_comb begin
     refill_row = '0;
@@ -400,7 +413,7 @@ module ocb_queue_mgr #(
       if (pick != '0) begin
         pointer <= pick;
       end
-      if (!prefetch_valid && !fetch_hold && !chain_valid && refill_winner != '0) begin
+      if (!prefetch_valid && !fetch_hold && (refill_first || !chain_valid) && refill_winner != '0) begin
         refill_pointer <= refill_winner;
       end
     end
@@ -450,7 +463,8 @@ module ocb_queue_mgr #(
   end
 
   // descriptor read pipeline
-  // a prefetch for a new grant replaces a refill that is still waiting for the port
+  // a read that waits for the port is kept, and a dropped prefetch or chained read is
+  // issued later as a refill
   assign fetch_hold = fetch_valid && !fetch_issue;
 
   always_ff @(posedge release_clk) begin
@@ -480,7 +494,7 @@ module ocb_queue_mgr #(
       fetch_queue <= winner_index;
       fetch_row <= prefetch_row;
     end
-    else if (chain_valid && !fetch_hold) begin
+    else if (chain_valid && !fetch_hold && !refill_first) begin
       fetch_queue <= read_queue;
       fetch_row <= read_entry.next;
     end
