@@ -217,7 +217,15 @@ Access budgets
 The macros have a single port. At the stated rates the block accepts
 a = 1.0 beat and releases r = 0.8 beat in each core cycle (one beat per
 io_clk cycle at 800 MHz). Ingress has priority, and a release read that meets
-an ingress write on the same macro slips by one cycle. With a share p of
+an ingress write on the same macro slips by one cycle. A two-beat read keeps
+the capture registers for two cycles, so the release cannot read in the cycle
+after it. With the buffer full, ingress waits for the release to free a block,
+and each write then follows a release read by five cycles. Writes timed in this
+way would settle on the release's read cycles, so a packet does not take a
+block in the first cycle in which the block is offered if a two-beat read is in
+flight, since its staged write would meet the next read. It takes it one cycle
+later, and the write then falls in the cycle after the next two-beat read,
+which the release cannot use. With a share p of
 one-beat packets, a packet carries 2 − p beats on average, and each packet
 takes one descriptor write on arrival and one descriptor read on release.
 

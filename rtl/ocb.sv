@@ -141,6 +141,7 @@ module ocb #(
   logic                    queue_quiet;
   logic                    queue_active;
   logic [1:0]              bank_busy;
+  logic                    bank_reserve;
   logic [1:0]              bank_read;
   logic [7:0]              bank_row;
   logic [1:0]              bank_capture;
@@ -361,6 +362,7 @@ module ocb #(
     .alloc_mask_valid  (alloc_mask_valid),
     .alloc_mask_slot   (alloc_mask_slot),
     .queue_tails       (queue_tails),
+    .bank_reserve      (bank_reserve),
     .hold_write        (hold_write),
     .hold_row          (hold_row),
     .hold_data0        (hold_data0),
@@ -483,6 +485,7 @@ module ocb #(
     .bank_read     (bank_read),
     .bank_row      (bank_row),
     .bank_capture  (bank_capture),
+    .bank_reserve  (bank_reserve),
     .capture_data0 (capture_data0),
     .capture_data1 (capture_data1),
     .fifo_valid    (outbound_write_valid),

@@ -33,6 +33,7 @@ module ocb_ingress #(
   output logic [1:0]              alloc_mask_slot,
 
   input  logic [NUM_QUEUES*8-1:0] queue_tails,
+  input  logic                    bank_reserve,
 
   output logic [1:0]              hold_write,
   output logic [7:0]              hold_row,
@@ -186,6 +187,7 @@ module ocb_ingress #(
   logic [7:0]            candidate_distance [EPOCHS];
   logic                  credit_now;
   logic [EPOCHS-1:0]     queue_pending;
+  logic                  candidate_absent;
 
   // local reset copy
   always_ff @(posedge ingress_clk) begin
@@ -314,6 +316,18 @@ module ocb_ingress #(
 
   assign own_slot = slot_match ? match_slot : free_slot;
 
+  // end of a wait for a free block
+  // With the bitmap empty each write follows a release read by five cycles, and one taken while
+  // a two-beat read is in flight would meet the next read, so the packet waits one cycle.
+  always_ff @(posedge ingress_clk) begin
+    if (local_rst) begin
+      candidate_absent <= 1'b0;
+    end
+    else begin
+      candidate_absent <= !candidate_valid;
+    end
+  end
+
   // packet decision
   assign decide = have_one && !rollback_active;
   assign packet_long = head.kind == KIND_WRITE && !head.last;
@@ -369,7 +383,7 @@ module ocb_ingress #(
         else if (in_set) begin
           pop = packet_long ? 2'd2 : 2'd1;
         end
-        else if (epoch_known && candidate_valid && (committed || slot_match || slot_free)) begin
+        else if (epoch_known && candidate_valid && !(candidate_absent && bank_reserve) && (committed || slot_match || slot_free)) begin
           pop = packet_long ? 2'd2 : 2'd1;
           store = 1'b1;
         end

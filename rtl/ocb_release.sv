@@ -15,6 +15,7 @@ module ocb_release (
   output logic [1:0]   bank_read,
   output logic [7:0]   bank_row,
   output logic [1:0]   bank_capture,
+  output logic         bank_reserve,
   input  logic [255:0] capture_data0,
   input  logic [255:0] capture_data1,
 
@@ -109,6 +110,9 @@ module ocb_release (
   assign bank_row = source.row;
   assign bank_capture = land ? flight_banks : 2'b00;
   assign grant_take = issue && !retry_valid && !miss;
+
+  // a two-beat read in flight makes the next cycle a read cycle
+  assign bank_reserve = flight_valid && flight.length;
 
   always_ff @(posedge release_clk) begin
     if (local_rst) begin
