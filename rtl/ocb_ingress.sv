@@ -33,6 +33,7 @@ module ocb_ingress #(
   output logic [1:0]              alloc_mask_slot,
 
   input  logic [NUM_QUEUES*8-1:0] queue_tails,
+  input  logic                    bank_reserve,
 
   output logic [1:0]              hold_write,
   output logic [7:0]              hold_row,
@@ -189,6 +190,7 @@ module ocb_ingress #(
   logic [7:0]            candidate_distance [EPOCHS];
   logic                  credit_now;
   logic [EPOCHS-1:0]     queue_pending;
+  logic                  candidate_absent;
 
   // local reset copy
   always_ff @(posedge ingress_clk) begin
@@ -317,6 +319,18 @@ module ocb_ingress #(
 
   assign own_slot = slot_match ? match_slot : free_slot;
 
+  // end of a wait for a free block
+  // With the bitmap empty each write follows a release read by five cycles, and one taken while
+  // a two-beat read is in flight would meet the next read, so the packet waits one cycle.
+  always_ff @(posedge ingress_clk) begin
+    if (local_rst) begin
+      candidate_absent <= 1'b0;
+    end
+    else begin
+      candidate_absent <= !candidate_valid;
+    end
+  end
+
   // packet decision
   assign decide = have_one && !rollback_active;
   assign packet_long = head.kind == KIND_WRITE && !head.last;
@@ -374,12 +388,12 @@ module ocb_ingress #(
           pop = packet_long ? 2'd2 : 2'd1;
         end
         else if (epoch_known && (committed || slot_match || slot_free)) begin
-          if (candidate_valid) begin
+          if (!candidate_valid) begin
+            block_wait_next = 1'b1;
+          end
+          else if (!(candidate_absent && bank_reserve)) begin
             pop = packet_long ? 2'd2 : 2'd1;
             store = 1'b1;
-          end
-          else begin
-            block_wait_next = 1'b1;
           end
         end
       end
