@@ -328,10 +328,10 @@ epochs after *C'* and before *R* form the dropped range, and:
 #. Release finishes the block that it is sending and picks no more.
 #. Every queue is cut back to its last committed block, and every block of the
    dropped range returns to the free pool.
-#. The log replays every write of the dropped range that it holds, in arrival
-   order, on ``rp_``, and drops it. Each inbound write of the dropped set that
-   reaches the log later is also replayed on ``rp_``, in arrival order. Writes
-   of the re-execution that are logged meanwhile stay for their commit.
+#. The log replays on ``rp_``, in arrival order, every write of the dropped
+   range that it holds and every inbound write of the dropped set that reaches
+   it later, and drops them. Writes of *R* and later epochs stay in the log
+   for their commit, whenever they were logged.
 #. A rollback-done response is sent once the queues are cut back and no write
    of the dropped range is left in the log.
 

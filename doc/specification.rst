@@ -361,11 +361,18 @@ sequence is:
 #. Each queue's tail is set back to the first block of its oldest dropped
    epoch, which becomes its empty tail. The masks of the dropped epochs return
    the remaining dropped blocks to the free bitmap in one cycle.
-#. The log replays the writes it holds in arrival order on ``rp_`` and drops
-   them. The writes it held were all uncommitted, because a commit trims the
-   rest.
-#. The rollback-done response is sent once the queues are cut back and the
-   replay has reached the end of the log's contents.
+#. The log trims the entries of its table that C' closes and moves the entries
+   of the dropped range, oldest first, into the replayed writes at its head.
+   It replays them on ``rp_`` in arrival order and drops them. Entries of the
+   re-execution stay in the table for their commit.
+#. The rollback-done response is sent once the queues are cut back and no write
+   of the dropped range is left in the log.
+
+The log starts its part only after the cut, so writes of the re-execution may
+already be logged by then. Because epochs never decrease on a link within one
+execution, their entries lie behind those of the dropped range, and the move
+stops at the first entry outside the range. Writes of the dropped range that
+reach the log before it starts are logged as open and move with their entries.
 
 Ingress and the replay log each keep a dropped set of 256 bits, one per epoch
 number. A rollback ORs its range into the set. On every commit, and on the
@@ -374,13 +381,16 @@ epoch but not after the old one leave the set. For a move from C0 to C1 these
 are the epochs from C0 + 128 to C1 + 127, one bit each, taken from a mask that
 two thermometer decoders build from the two values. The old committed epoch is
 a register of each unit, loaded at every edge of its gated clock, and both
-gates open in the cycle after a commit is taken. A rollback's own commit and
-its range can meet in one update, and the range is applied after the clear. On
-``ob_`` the packets of the set are discarded. On ``ib_`` the writes of the set
-may still be in the inbound FIFO, or crossing it, when the rollback is taken.
-They are logged when they reach the core end and replayed in arrival order
-behind the writes already in the log. The replayed writes at the head of the
-log count as one epoch in the log's window of four.
+gates open in the cycle after a commit is taken. The set takes the clear only at
+the end of that cycle, so a packet or write decided in it is compared with both
+committed epochs, and its bit of the set counts only if the epoch does not leave
+on this commit. A rollback's own commit and its range can meet in one update,
+and the range is applied after the clear. On ``ob_`` the packets of the set are
+discarded. On ``ib_`` the writes of the set may still be in the inbound FIFO,
+or crossing it, when the rollback is taken. They are logged when they reach the
+core end and replayed in arrival order behind the writes already in the log.
+The replayed writes at the head of the log count as one epoch in the log's
+window of four.
 
 A packet or write keeps the outcome that it was given while it waits in the
 block, because an 8-bit comparison with the committed epoch turns over once

@@ -136,7 +136,9 @@ module ocb_ingress #(
   logic [DEPTH-1:0]      buffer_committed;
   logic                  captured_dropped;
   logic                  captured_committed;
+  logic                  captured_leaving;
   logic [7:0]            range_length;
+  logic [7:0]            leave_length;
 
   // head of the buffer
   // The decision reads registered copies of the two oldest beats' headers, which are
@@ -261,9 +263,13 @@ module ocb_ingress #(
   // outcome of each beat, decided when it is written into the buffer
   // A beat that waits keeps it, because 128 commits turn the 8-bit comparison over. The
   // dropped flag is tested ahead of the committed one, since a commit can pass the number
-  // of an abandoned epoch while its late packets are still on the link.
+  // of an abandoned epoch while its late packets are still on the link. The set takes a
+  // commit's clear one edge after committed_epoch moves, so the epochs that leave on the
+  // commit are taken out here by comparison rather than read from the stale set.
   assign range_length = rollback_restart - range_first;
-  assign captured_dropped = dropped_set[captured.epoch]
+  assign leave_length = committed_epoch - previous_committed;
+  assign captured_leaving = 8'(captured.epoch - leave_first) < leave_length;
+  assign captured_dropped = (dropped_set[captured.epoch] && !captured_leaving)
                          || (rollback_active && 8'(captured.epoch - range_first) < range_length);
   assign captured_committed = epoch_known && at_or_before(captured.epoch, committed_epoch);
 

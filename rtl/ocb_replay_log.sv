@@ -110,6 +110,7 @@ module ocb_replay_log (
   logic [7:0]   previous_committed;
   logic [7:0]   leave_first;
   logic [7:0]   leave_end;
+  logic [7:0]   leave_length;
   logic [255:0] leaving;
 
   // outcome kept by the write that waits in the intake register
@@ -145,8 +146,10 @@ module ocb_replay_log (
   logic [7:0]   limit_epoch;
   logic [7:0]   newest_epoch;
   logic [7:0]   range_first;
+  logic [7:0]   range_length;
   logic [255:0] rollback_range;
   logic [255:0] kept_set;
+  logic         beat_leaving;
   logic         beat_in_set;
   logic         beat_behind;
   logic         beat_joins;
@@ -157,6 +160,9 @@ module ocb_replay_log (
   logic         trim_candidate;
   logic         trim_now;
   logic         trim_newest;
+  logic         entry_dropped;
+  logic         merge_candidate;
+  logic         merge_entry;
   logic         restart;
   logic         head_ready;
   logic         first_at_head;
@@ -277,9 +283,12 @@ module ocb_replay_log (
   assign segment_closes = beat_last || segment_count_next == 5'd16;
   assign space = !data_full && !(segment_closes && header_full);
 
-  // the dropped set is tested ahead of the committed epoch, because a commit can pass
-  // the number of an abandoned epoch while its late writes are still on the link
-  assign beat_in_set = intake_dropped || dropped_set[beat_epoch];
+  // The dropped set is tested ahead of the committed epoch, because a commit can pass
+  // the number of an abandoned epoch while its late writes are still on the link. The set
+  // takes a commit's clear one edge after committed_epoch moves, so the epochs that leave
+  // on the commit are taken out here by comparison rather than read from the stale set.
+  assign beat_leaving = 8'(beat_epoch - leave_first) < leave_length;
+  assign beat_in_set = intake_dropped || (dropped_set[beat_epoch] && !beat_leaving);
   assign store_group = first_at_head && epoch_known && beat_in_set && (group_open || window_free) && space;
   assign store_normal = first_at_head && epoch_known && !beat_in_set && !beat_behind
                      && (beat_joins || window_free) && space;
@@ -301,14 +310,22 @@ module ocb_replay_log (
                         : ~below(range_first) | below(rollback_restart);
   assign leave_first = previous_committed + 8'd128;
   assign leave_end = committed_epoch + 8'd128;
+  assign leave_length = committed_epoch - previous_committed;
   assign leaving = leave_first <= leave_end
                  ? ~below(leave_first) & below(leave_end)
                  : ~below(leave_first) | below(leave_end);
   assign kept_set = dropped_set & ~leaving;
 
   // rollback sequence
+  // Once the closed entries are trimmed, the entries of the dropped range join the replayed
+  // writes one a cycle, oldest first. Entries of the re-execution, which may have been opened
+  // while the release drained, stay in the table for their commit.
+  assign range_length = rollback_restart - range_first;
+  assign entry_dropped = 8'(table_epoch[0] - range_first) < range_length;
+  assign merge_candidate = table_count != 3'd0 && entry_dropped;
   assign rollback_start = rollback_phase == ROLLBACK_IDLE && rollback_request && !rollback_done;
-  assign rollback_merge = rollback_phase == ROLLBACK_TRIM && !trim_candidate;
+  assign merge_entry = rollback_phase == ROLLBACK_TRIM && !trim_candidate && merge_candidate;
+  assign rollback_merge = rollback_phase == ROLLBACK_TRIM && !trim_candidate && !merge_candidate;
   assign rollback_finish = rollback_phase == ROLLBACK_REPLAY
                         && !group_pending
                         && replay_state == REPLAY_IDLE
@@ -434,7 +451,7 @@ module ocb_replay_log (
         end
       end
       if (rollback_merge) begin
-        replay_end <= write_header_start;
+        replay_end <= table_count == 3'd0 ? write_header_start : table_header_start[0];
       end
       else if (write_ends_in_group) begin
         replay_end <= header_tail + 8'd1;
@@ -453,7 +470,7 @@ module ocb_replay_log (
       receiving <= 1'b0;
       discarding <= 1'b1;
     end
-    else if (rollback_merge && receiving) begin
+    else if (rollback_merge && receiving && table_count == 3'd0) begin
       write_replay <= 1'b1;
     end
     else if (store) begin
@@ -526,7 +543,7 @@ module ocb_replay_log (
     if (local_rst) begin
       table_closed <= '0;
     end
-    else if (trim_now) begin
+    else if (trim_now || merge_entry) begin
       table_closed <= {1'b0, closed_now[EPOCHS-1:1]};
     end
     else if (open_entry) begin
@@ -546,16 +563,13 @@ module ocb_replay_log (
         table_data_start[i] <= 9'd0;
       end
     end
-    else if (trim_now) begin
+    else if (trim_now || merge_entry) begin
       table_count <= table_count - 3'd1;
       for (int i = 0; i < EPOCHS - 1; i++) begin
         table_epoch[i] <= table_epoch[i+1];
         table_header_start[i] <= table_header_start[i+1];
         table_data_start[i] <= table_data_start[i+1];
       end
-    end
-    else if (rollback_merge) begin
-      table_count <= 3'd0;
     end
     else if (open_entry) begin
       table_count <= table_count + 3'd1;
