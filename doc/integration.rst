@@ -115,6 +115,13 @@ Requests). Release 1.3 changed these rules from release 1.2:
   committed epoch 129 or more past it, on an idle link too.
 * A packet or write that waits inside the block keeps the outcome that it was
   given when the block took it, however many commits pass while it waits.
+* No packet or write of the rollback's first epoch *R*, or of a later epoch,
+  may reach the block before the rollback is taken. Inbound writes of *R* and
+  later epochs stay in the log for their commit, also when they reach it while
+  the rollback is still cutting back the queues.
+* ``QUEUE_PAUSE`` holds a queue only while no packet waits for a free block.
+  While the packet at the head of the receive buffer waits, paused queues
+  release their committed blocks, so a pause can never hold the buffer full.
 
 Ports and budgets
 -----------------
@@ -803,8 +810,8 @@ specification's budgets by a few picoseconds (tens on a scan output). Read on
 the block of release 1.2, the rewritten views of func at SS and FF and of
 shift at FF gave every port the same setup and hold slack as the constraints,
 within 0.0002 ps. That comparison was made before registers without a clock
-were left out, and it has not been repeated on the block of release 1.3. ``flow/epochs_sdc_view.tcl`` writes them, and lists the
-registers chosen and the moves beside each view.
+were left out, and it has not been repeated on the block of release 1.3. ``flow/sdc_view.tcl``
+writes them, and lists the registers chosen and the moves beside each view.
 
 Read with ``ocb.v``, the Liberty files of its corner and the SPEF, each view
 gives the same worst setup and hold slack, per clock and on the port paths, as
