@@ -65,16 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=single_queue",
-      "+test=dense",
-      "+test=idle_gap",
+      "+test=dense,idle_gap",
       "+test=rollback",
       "+test=core_reset",
       "+test=io_reset",
-      "+test=errors",
+      "+test=errors,protocol",
       "+test=epochs",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=protocol"
+      "+test=commit_edges",
+      "+test=full_buffer"
     ]
   },
   "spec": "doc/specification.rst",

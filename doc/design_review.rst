@@ -484,7 +484,8 @@ the RTL of release 1.2 and seen to fail there (runs/release-1.3.rst).
      - high
      - Each receive buffer entry keeps a committed and a dropped flag from
        the cycle it is written (Specification, Rollback).
-     - ``+test=pause_wrap``
+     - ``+test=epochs`` (the hold buffer held full by a stalled device while
+       129 to 200 commits pass)
    * - E4
      - A log entry whose trim waits behind a replay group while ``rp_``
        stalls reads as open after 128 commits. New writes join it, and a
@@ -510,3 +511,76 @@ the RTL of release 1.2 and seen to fail there (runs/release-1.3.rst).
        entry would read FIFO words across the crossing before they are
        qualified.
      - open
+
+Findings on release 1.3
+-----------------------
+
+The faults below were found on the RTL of release 1.3. Each is a bench case
+that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
+``make check-bench-queues``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Rollback C' 0x43, R 0x57, then commits of 0x57, 0xC5 and 0x1D. The
+       commit of 0x1D takes 0x48 out of the dropped set, and a write of 0x48
+       taken on ``ob_`` in the next cycle is discarded with its credit and
+       no error. A rollback whose own commit takes R out of the set loses
+       the first packet of the re-execution in the same way.
+     - high
+     - Ingress and the replay log decide a beat or write that they take in
+       the cycle after a commit from the set with that commit's clear
+       applied.
+     - ``+test=commit_edges`` (the write one to three cycles after the
+       commit, and after the rollback)
+   * - F2
+     - Commit 0x0A, ``dv_ready`` low, twelve committed writes, then rollback
+       C' 0x0A, R 0x0C. An ``ib_`` write of 0x0C logged while the cut-back
+       waits for the device is replayed once the device drains, and a later
+       rollback that drops 0x0C cannot replay it.
+     - high
+     - The log replays the writes of the dropped range that it holds when
+       the rollback is taken and those of the set that arrive later. Writes
+       of the re-execution stay for their commit (Interface, Requests).
+     - ``+test=commit_edges`` (with no logged write of the dropped range,
+       and with one)
+   * - F3
+     - QUEUE_PAUSE 0x1, 252 one-beat committed writes to queue 0 at full
+       rate, then QUEUE_PAUSE 0. The 249th write waits for a free block and
+       the resume waits behind it, so nothing is released again until a
+       core reset.
+     - high
+     - QUEUE_PAUSE is ignored while the head packet waits for a free block.
+       The E3 case holds the buffer full with the device stalled instead of
+       a pause.
+     - ``+test=full_buffer`` (all 252 blocks on ``dv_`` within 856 cycles)
+   * - F4
+     - Committed writes at full rate to random queues, one packet in eight
+       of one beat, ``dv_ready`` high. With the buffer full, release gives
+       0.953 to 0.978 beat per io_clk cycle, and 0.724 beat per core cycle
+       with one packet in two of one beat, against 1.00 and 0.75
+       (Specification, Access budgets).
+     - medium
+     - Release keeps the Specification's rates with the buffer full, where
+       a release read that meets an ingress write slips by one cycle.
+     - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
+       4,300, at least 99% of the stated rate)
+   * - F5
+     - Committed writes of one or two beats to random queues with the
+       buffer full. A queue that holds 71 to 79 committed blocks is passed
+       over for seven rotations, because a grant's prefetch replaces a
+       descriptor read that waits for the port and the queue is left without
+       a cached head.
+     - medium
+     - A queue that loses its descriptor read misses at most one rotation
+       (Specification, Eligibility).
+     - ``+test=full_buffer`` (at most two blocks of one queue between two
+       of a backlogged queue, queues random and in turn, and at 24 queues
+       eight random queues)

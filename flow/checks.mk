@@ -203,3 +203,23 @@ check-slvt-share-selftest: $(CHECK_DB)
 	  echo "slvt_share passed a database with every cell SLVT"; exit 1; \
 	fi
 	grep '^FAIL SLVT share' $(SELFTEST)/slvt_share.out
+
+# bench at another queue count
+# Sign-off runs the bench at the default NUM_QUEUES alone. The script builds a
+# generated copy of the RTL, the model and the bench with the count given here
+# and makes every bench run of design.json on it as sign-off does.
+BENCH_QUEUES ?= 24
+BENCH_QUEUES_DIR ?= $(BUILD)/bench_queues_$(BENCH_QUEUES)
+
+.PHONY: check-bench-queues check-bench-queues-selftest
+check-bench-queues:
+	scripts/bench_queues --queues $(BENCH_QUEUES) --work $(BENCH_QUEUES_DIR)
+
+# a copy whose device port drops bit 4 of dv_queue, which only queues 16 and up use
+check-bench-queues-selftest:
+	@mkdir -p $(SELFTEST)
+	if scripts/bench_queues --queues 24 --work $(SELFTEST)/bench_queues --damage rtl/ocb_device_port.sv tests/cases/bench_queue_bit.sed \
+		> $(SELFTEST)/bench_queues.out; then \
+	  echo "bench_queues passed a copy that sends queues 16 to 23 as 0 to 7"; exit 1; \
+	fi
+	grep '^FAIL test=workload: BENCH FAIL .*dv_' $(SELFTEST)/bench_queues.out

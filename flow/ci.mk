@@ -11,6 +11,7 @@ ci:
 	  if "$$@"; then passed=$$((passed + 1)); else echo "FAILED: $$*"; failed=$$((failed + 1)); fi; \
 	}; \
 	step "sources and testbench" signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff; \
+	step "testbench at NUM_QUEUES 24" $(MAKE) --no-print-directory check-bench-queues BENCH_QUEUES=24; \
 	step "placement and floorplan targets" $(MAKE) --no-print-directory ci-place; \
 	step "early sign-off" signoff run $(CI_CONFIG) --early $(CI_PLACED_DB) --out $(BUILD)/ci/signoff_early; \
 	echo "$$passed passed, $$failed failed"; \

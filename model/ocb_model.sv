@@ -3,12 +3,24 @@
 package ocb_model_pkg;
 
   localparam int NUM_QUEUES = 8;
+
+  // Arrays of queues are sized for every 5-bit queue number. Verilator 5.046
+  // mixes up the entries of an unpacked array of 24 queues.
+  localparam int QUEUE_SLOTS = 32;
+
   localparam int RECEIVE_BEATS = 8;
   localparam int REPLAY_SPLIT = 16;
   localparam int ERROR_DEPTH = 4;
 
   // blocks that can sit between a pick and the dv_ port
   localparam int BLOCKS_IN_FLIGHT = 12;
+
+  // blocks that hold packets, one empty tail per queue aside
+  localparam int HOLD_BLOCKS = 256 - NUM_QUEUES;
+
+  // A block picked while the head packet waits for a free block reaches dv_ behind at most
+  // BLOCKS_IN_FLIGHT blocks of two beats.
+  localparam realtime PAUSE_OVERRIDE_NS = 40.0;
 
   localparam bit [3:0] REQUEST_COMMIT = 4'd1;
   localparam bit [3:0] REQUEST_ROLLBACK = 4'd2;
@@ -106,8 +118,8 @@ package ocb_model_pkg;
     bit inbound_dropped [256];
 
     // outbound queues
-    ocb_block queue_blocks [NUM_QUEUES][$];
-    ocb_block reset_pool [NUM_QUEUES][$];
+    ocb_block queue_blocks [QUEUE_SLOTS][$];
+    ocb_block reset_pool [QUEUE_SLOTS][$];
     bit pool_active;
     int pool_budget;
     int loss_budget;
@@ -123,10 +135,11 @@ package ocb_model_pkg;
 
     // configuration
     bit [23:0] queue_pause;
-    realtime pause_time [NUM_QUEUES];
+    realtime pause_time [QUEUE_SLOTS];
     int buffer_watermark;
     int log_watermark;
     realtime quiet_until;
+    realtime full_time;
 
     // dv_ framing
     ocb_block device_block;
@@ -225,6 +238,7 @@ package ocb_model_pkg;
       buffer_watermark = 192;
       log_watermark = 192;
       quiet_until = now + 100.0;
+      full_time = -1000.0;
       pending_writes.delete();
       waiting_writes.delete();
       replay_writes.delete();
@@ -376,9 +390,17 @@ package ocb_model_pkg;
       slot = int'(queue);
       queue_blocks[slot].push_back(block);
       blocks_stored++;
+      note_fill(now);
       if (verbose)
         $display("model %0.3f: stored block %0d queue %0d epoch %0d beats %0d committed %0d", now, serial, queue, epoch,
                  beats, block.committed);
+    endfunction
+
+    // QUEUE_PAUSE is ignored while the head packet waits for a free block, which needs more
+    // packets taken from ob_ than blocks that hold packets
+    function void note_fill(realtime now);
+      if (blocks_held(0) > HOLD_BLOCKS)
+        full_time = now;
     endfunction
 
     function void configure(bit [3:0] number, bit [31:0] value, realtime now);
@@ -692,7 +714,8 @@ package ocb_model_pkg;
       if (!block.committed)
         fail($sformatf("block %0d of epoch %0d released before its commit (committed epoch %0d)",
                        block.serial, block.epoch, committed_epoch));
-      if (queue_pause[slot] && block.eligible_time > pause_time[slot] + 15.0)
+      note_fill(now);
+      if (queue_pause[slot] && block.eligible_time > pause_time[slot] + 15.0 && now - full_time > PAUSE_OVERRIDE_NS)
         fail($sformatf("block %0d of paused queue %0d released", block.serial, queue));
 
       void'(queue_blocks[slot].pop_front());

@@ -272,6 +272,11 @@ module ocb_tb;
   int ib_gap_percent = 0;
   bit dv_stop_after_first = 1'b0;
 
+  // a packet held back until a chosen checkpoint request has been taken
+  longint ob_start_cycle = 0;
+  bit [31:0] ob_trigger_request = '0;
+  int ob_trigger_delay = -1;
+
   // outbound sender
   int sender_credits = 0;
   bit ob_busy = 1'b0;
@@ -401,6 +406,10 @@ module ocb_tb;
           last_commit_cycle = core_cycle;
           last_commit_time = $realtime;
         end
+        if (ob_trigger_delay > 0 && ck_req_data == ob_trigger_request) begin
+          ob_start_cycle = core_cycle + ob_trigger_delay - 1;
+          ob_trigger_delay = -1;
+        end
       end
 
       // replay sink
@@ -425,7 +434,7 @@ module ocb_tb;
       end
 
       // next outbound beat
-      if (!ob_busy && ob_pending.size() > 0 && ob_idle_cycles >= ob_pending[0].gap_before) begin
+      if (!ob_busy && ob_pending.size() > 0 && ob_idle_cycles >= ob_pending[0].gap_before && core_cycle >= ob_start_cycle) begin
         ob_current = ob_pending.pop_front();
         ob_busy = 1'b1;
         ob_beat_index = 0;
@@ -789,6 +798,7 @@ module ocb_tb;
   bit ib_stream_on = 1'b0;
   int ob_stream_mix = 0;
   int ob_stream_queue = -1;
+  int ob_stream_short = 8;
   int ib_stream_max_beats = 8;
   bit [7:0] exec_epoch = '0;
   int stream_count = 0;
@@ -797,7 +807,14 @@ module ocb_tb;
     int queue;
     forever begin
       if (ob_stream_on && ob_pending.size() < 4) begin
-        queue = ob_stream_queue >= 0 ? ob_stream_queue : random_range(0, NUM_QUEUES - 1);
+        if (ob_stream_queue >= 0)
+          queue = ob_stream_queue;
+        else if (ob_stream_queue == -2)
+          queue = stream_count % NUM_QUEUES;
+        else if (ob_stream_queue == -3)
+          queue = random_range(0, 7) * (NUM_QUEUES / 8);
+        else
+          queue = random_range(0, NUM_QUEUES - 1);
         case (ob_stream_mix)
           0: begin
             if (stream_count % 8 == 7)
@@ -805,6 +822,8 @@ module ocb_tb;
             else
               send_write(queue, exec_epoch, 2);
           end
+          3: send_write(queue, exec_epoch, stream_count % ob_stream_short == ob_stream_short - 1 ? 1 : 2);
+          4: send_write(queue, exec_epoch, random_range(1, 2));
           1: begin
             send_write(queue, exec_epoch, 2);
             send_packet(KIND_DOORBELL, random_range(0, NUM_QUEUES - 1), exec_epoch, 1,
@@ -1069,9 +1088,17 @@ module ocb_tb;
     realtime gap;
     realtime limit;
     int waited;
+    int per_queue;
+    int watched;
     all_queues = (32'd1 << NUM_QUEUES) - 32'd1;
     limit = 2.0 * core_period + io_period + 0.01;
-    for (int i = 0; i < 22 * NUM_QUEUES; i++)
+
+    // the backlog and the 48 packets behind it fit the hold buffer at every queue count
+    per_queue = (HOLD_BLOCKS - 56) / NUM_QUEUES;
+    if (per_queue > 22)
+      per_queue = 22;
+    watched = per_queue - 2 < 8 ? per_queue - 2 : 8;
+    for (int i = 0; i < per_queue * NUM_QUEUES; i++)
       send_write((i + offset) % NUM_QUEUES, committed + 8'd1, 1);
     wait_ob_idle();
     cycles(30);
@@ -1089,13 +1116,14 @@ module ocb_tb;
       watch_queue = queue;
       send_config(0, all_queues & ~(32'd1 << queue), committed);
       waited = 0;
-      while (watch_times.size() < 8 && waited < 300) begin
+      while (watch_times.size() < watched && waited < 300) begin
         @(posedge core_clk);
         waited++;
       end
       watch_queue = -1;
-      if (watch_times.size() < 8)
-        fail($sformatf("queue %0d resumed alone after a pause sent %0d blocks in 300 cycles", queue, watch_times.size()));
+      if (watch_times.size() < watched)
+        fail($sformatf("queue %0d resumed alone after a pause sent %0d blocks in 300 cycles, expected %0d", queue,
+                       watch_times.size(), watched));
       for (int i = 1; i < watch_times.size(); i++) begin
         gap = watch_times[i] - watch_times[i - 1];
         if (gap > limit)
@@ -1111,6 +1139,10 @@ module ocb_tb;
   task automatic test_single_queue();
     int release_result;
     bit [7:0] epoch;
+    int queue_step;
+
+    // eight queues spread over the range, to keep the run short at every queue count
+    queue_step = (NUM_QUEUES + 7) / 8;
     start_up();
     establish(8'd5);
     for (int i = 0; i < 100; i++)
@@ -1124,7 +1156,7 @@ module ocb_tb;
 
     // each queue with one doorbell in eight, while ingress appends to the same queue
     epoch = 8'd7;
-    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+    for (int queue = 0; queue < NUM_QUEUES; queue += queue_step) begin
       for (int i = 0; i < 96; i++)
         if (i % 8 == 7)
           send_doorbell(queue, epoch);
@@ -1153,23 +1185,23 @@ module ocb_tb;
     // One-beat appends to the other queues hold off the descriptor reads of a releasing queue and
     // leave it without a cached successor. A pause lets the cache fill again, and the rest of the
     // backlog must then leave at the full rate. Without a pause the chained refill must restore it.
-    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+    for (int queue = 0; queue < NUM_QUEUES; queue += queue_step) begin
       single_queue_disturbed(queue, epoch, 1'b1);
       epoch = epoch + 8'd2;
     end
-    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+    for (int queue = 0; queue < NUM_QUEUES; queue += queue_step) begin
       single_queue_disturbed(queue, epoch, 1'b0);
       epoch = epoch + 8'd2;
     end
 
     epoch = epoch - 8'd1;
-    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+    for (int queue = 0; queue < NUM_QUEUES; queue += queue_step) begin
       short_queue_flood(queue, epoch);
       epoch = epoch + 8'd1;
     end
 
     // the pause lands in a different cycle of the release in each round
-    for (int round = 0; round < 2 * NUM_QUEUES; round++) begin
+    for (int round = 0; round < 16; round++) begin
       resume_one_by_one(epoch, round % NUM_QUEUES, 8 + 2 * round);
       epoch = epoch + 8'd2;
     end
@@ -2439,9 +2471,9 @@ module ocb_tb;
   endtask
 
   // A full hold buffer holds committed packets in the receive buffer while the committed epoch
-  // moves past them by more than 128. Queue 0 is paused and the device stalls the other queues,
-  // because the configuration write that resumes queue 0 is applied only behind the held packets.
-  task automatic pause_hold(inout bit [7:0] committed, input int count, input int step);
+  // moves past them by more than 128. The device is stalled from the start to keep the buffer
+  // full, because a pause is ignored while the head packet waits for a free block.
+  task automatic full_hold(inout bit [7:0] committed, input int count, input int step);
     bit [7:0] base;
     int waited;
     base = committed;
@@ -2449,12 +2481,11 @@ module ocb_tb;
     // late packets of base + 1 wait among them
     rollback(base, base + 8'd2);
     wait_ck_idle();
-    send_config(0, 32'd1, base);
+    dv_ready_percent = 0;
     for (int i = 0; i < 224; i++)
       send_write(0, base, 1);
     wait_ob_idle();
     cycles(100);
-    dv_ready_percent = 0;
 
     // one packet at a time until one waits for a free block
     waited = 0;
@@ -2474,13 +2505,12 @@ module ocb_tb;
     wait_ob_idle(200);
     cycles(100);
     if (sender_credits != 0)
-      fail($sformatf("pause_wrap: receive buffer not held by a full hold buffer: the sender holds %0d credits",
+      fail($sformatf("full_wrap: receive buffer not held by a full hold buffer: the sender holds %0d credits",
                      sender_credits));
 
     commit_to(committed, base + 8'd2, 2);
     commit_to(committed, base + 8'(count), step);
     cycles(20);
-    send_config(0, 32'd0, committed);
     dv_ready_percent = 100;
     waited = 0;
     while ((model.committed_waiting() > 0 || ob_pending.size() > 0 || ob_busy) && waited < 4000) begin
@@ -2488,7 +2518,7 @@ module ocb_tb;
       waited++;
     end
     if (model.committed_waiting() > 0)
-      fail($sformatf("pause_wrap: %0d blocks of epoch %h, taken from ob_ while it was committed, held after %0d commits and the resume; first %s",
+      fail($sformatf("full_wrap: %0d blocks of epoch %h, taken from ob_ while it was committed, held after %0d commits and the device's stall; first %s",
                      model.committed_waiting(), base, count, model.first_waiting()));
     wait_credits();
 
@@ -2505,14 +2535,14 @@ module ocb_tb;
     drain();
   endtask
 
-  task automatic test_pause_wrap();
+  task automatic test_full_wrap();
     bit [7:0] committed;
     start_up();
     committed = 8'h10;
     establish(committed);
-    pause_hold(committed, 200, 0);
-    pause_hold(committed, 129, 127);
-    pause_hold(committed, 140, 1);
+    full_hold(committed, 200, 0);
+    full_hold(committed, 129, 127);
+    full_hold(committed, 140, 1);
   endtask
 
   // Late writes of a dropped epoch wait for replay with rp_ stalled while a logged epoch behind
@@ -2627,9 +2657,304 @@ module ocb_tb;
     intake_hold(committed, 200);
   endtask
 
+  // dv_ beats in a measurement window
+  realtime window_start = 0.0;
+  realtime window_end = 0.0;
+  longint window_beats = 0;
+
+  always @(posedge io_clk)
+    if (io_rst_n && dv_valid === 1'b1 && dv_ready === 1'b1 && $realtime >= window_start && $realtime < window_end)
+      window_beats++;
+
+  // Round-robin between backlogged queues. A queue counts as backlogged while the model holds at
+  // least three committed blocks of it that are older than the last ten packets taken, which may
+  // still wait in the receive buffer or in their append.
+  bit order_check = 1'b0;
+  int order_since [32][32];
+  bit order_broken [32];
+  int order_worst = 0;
+  int order_violations = 0;
+  string order_example = "";
+
+  function automatic int backlog(int queue);
+    int count;
+    count = 0;
+    foreach (model.queue_blocks[queue][i])
+      if (model.queue_blocks[queue][i].committed && model.queue_blocks[queue][i].serial + 10 <= ob_drive_serial)
+        count++;
+    return count;
+  endfunction
+
+  task automatic order_reset();
+    for (int r = 0; r < 32; r++) begin
+      order_broken[r] = 1'b1;
+      for (int q = 0; q < 32; q++)
+        order_since[r][q] = 0;
+    end
+    order_worst = 0;
+    order_violations = 0;
+    order_example = "";
+  endtask
+
+  always @(posedge io_clk)
+    if (order_check && io_rst_n && dv_valid === 1'b1 && dv_ready === 1'b1 && dv_data[47:32] == 16'd0) begin
+      int queue;
+      queue = int'(dv_queue);
+      for (int r = 0; r < NUM_QUEUES; r++) begin
+        if (r == queue)
+          continue;
+        if (backlog(r) < 3)
+          order_broken[r] = 1'b1;
+        order_since[r][queue]++;
+        if (!order_broken[r] && order_since[r][queue] > order_worst)
+          order_worst = order_since[r][queue];
+        if (!order_broken[r] && order_since[r][queue] > 2) begin
+          order_violations++;
+          if (order_since[r][queue] == order_worst) begin
+            order_example = $sformatf("%0d blocks of queue %0d between two blocks of queue %0d, which held %0d committed blocks, at %0.1f ns",
+                                      order_worst, queue, r, backlog(r), $realtime);
+          end
+        end
+      end
+      order_broken[queue] = 1'b0;
+      for (int q = 0; q < 32; q++)
+        order_since[queue][q] = 0;
+    end
+
+  // A commit that takes an epoch out of the dropped set, or a rollback whose own commit does,
+  // followed by a write of that epoch taken on ob_ delay cycles later. 0x48 is in the set of the
+  // rollback that names 0x43 and restarts at 0x57, and leaves it as C moves from 0xc5 to 0x1d.
+  task automatic set_exit(bit use_rollback, int delay);
+    int unsigned serial;
+    int waited;
+    start_up();
+    establish(8'h43);
+    rollback(8'h43, 8'h57);
+    wait_ck_idle();
+    commit(8'h57);
+    commit(8'hc5);
+    wait_ck_idle();
+
+    serial = next_serial;
+    ob_trigger_request = use_rollback ? {REQUEST_ROLLBACK, 12'd0, 8'h48, 8'h1d} : {REQUEST_COMMIT, 20'd0, 8'h1d};
+    ob_trigger_delay = delay;
+    ob_start_cycle = 64'h7fff_ffff_ffff_ffff;
+    send_write(7, 8'h48, 1);
+    if (use_rollback)
+      rollback(8'h1d, 8'h48);
+    else
+      commit(8'h1d);
+    wait_ck_idle();
+    wait_ob_idle();
+    ob_start_cycle = 0;
+    cycles(100);
+    commit(8'h48);
+    wait_ck_idle();
+    waited = 0;
+    while (block_held(serial) && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (block_held(serial))
+      fail($sformatf("set_exit: write of epoch 48 taken on ob_ in cycle N+%0d, where the %0s that took 48 out of the dropped set was taken in cycle N, not released after the commit of 48",
+                     delay, use_rollback ? "rollback C' 1d, R 48" : "commit of 1d"));
+    drain();
+  endtask
+
+  // A write of R reaches the log while the cut-back waits for a stalled device, and no write of
+  // the dropped range is logged, or one is.
+  task automatic slow_rollback(bit with_dropped);
+    int unsigned serial;
+    longint replays;
+    int waited;
+    start_up();
+    establish(8'h0a);
+    dv_ready_percent = 0;
+    for (int i = 0; i < 12; i++)
+      send_write(i % 4, 8'h0a, 2);
+    if (with_dropped)
+      send_inbound(8'h0b, 2);
+    wait_ob_idle();
+    wait_ib_idle();
+    cycles(150);
+
+    replays = rp_writes_seen;
+    rollback(8'h0a, 8'h0c);
+    waited = 0;
+    while (!rollback_in_progress && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(30);
+    serial = next_serial;
+    send_inbound(8'h0c, 3);
+    wait_ib_idle();
+    cycles(150);
+    dv_ready_percent = 100;
+    wait_ck_idle();
+    cycles(100);
+    if (rp_writes_seen - replays != longint'(with_dropped))
+      fail($sformatf("slow_rollback: %0d writes replayed on rp_, where %0d of the dropped range were logged; write %0d of R 0c, logged during the cut-back, must stay for its commit",
+                     rp_writes_seen - replays, with_dropped, serial));
+    commit(8'h0c);
+    wait_ck_idle();
+    committed_inbound[serial] = 8'h0c;
+    drain();
+  endtask
+
+  task automatic test_commit_edges();
+    for (int use_rollback = 0; use_rollback < 2; use_rollback++)
+      for (int delay = 1; delay <= 3; delay++)
+        set_exit(use_rollback, delay);
+    slow_rollback(1'b0);
+    slow_rollback(1'b1);
+  endtask
+
+  // Queue 0 is paused while it fills the hold buffer, and the configuration write that resumes
+  // it comes behind its packets. Taking the 252 packets needs at least 252 cycles, and queue 0
+  // alone is granted at most every second cycle, so every block has left well within that sum
+  // and a margin of 100 cycles for the commit latency and the handoffs around a full buffer.
+  task automatic pause_fill();
+    longint start;
+    int bound;
+    start_up();
+    establish(8'h21);
+    send_config(0, 32'd1, 8'h21);
+    for (int i = 0; i < 252; i++)
+      send_write(0, 8'h21, 1);
+    send_config(0, 32'd0, 8'h21);
+    watch_times.delete();
+    watch_queue = 0;
+    start = core_cycle;
+    bound = 252 + 2 * 252 + 100;
+    while (watch_times.size() < 252 && core_cycle - start < bound)
+      @(posedge core_clk);
+    watch_queue = -1;
+    if (watch_times.size() < 252) begin
+      fail($sformatf("pause_fill: %0d of 252 one-beat writes to queue 0, paused while they were sent and resumed behind them, left dv_ within %0d cycles; %0d credits with the sender, %0d packets unsent",
+                     watch_times.size(), bound, sender_credits, ob_pending.size()));
+      flush_stimulus();
+      return;
+    end
+    $display("pause_fill: 252 blocks on dv_ %0d cycles after the first write was offered", core_cycle - start);
+    for (int i = 0; i < 16; i++)
+      send_write(i % NUM_QUEUES, 8'h21, 2);
+    drain();
+  endtask
+
+  // committed writes at full rate into a full buffer, one packet in short of one beat
+  task automatic full_rate(int short, int queue_choice);
+    realtime start;
+    real per_io;
+    real per_core;
+    real expected;
+    real threshold;
+    start_up();
+    establish(8'h61);
+    exec_epoch = 8'h61;
+    dv_ready_percent = 100;
+    ob_stream_mix = 3;
+    ob_stream_short = short;
+    ob_stream_queue = queue_choice;
+    start = $realtime;
+    window_start = start + 4300.0 * core_period;
+    window_end = window_start + 3000.0 * core_period;
+    window_beats = 0;
+    ob_stream_on = 1'b1;
+    while ($realtime < window_end + 2.0)
+      @(posedge core_clk);
+    ob_stream_on = 1'b0;
+    per_io = real'(window_beats) * io_period / (window_end - window_start);
+    per_core = real'(window_beats) * core_period / (window_end - window_start);
+
+    // a 1% allowance covers the beats that the FIFO and the device port hold at the window's edges
+    expected = short == 2 ? 0.75 : 0.8;
+    threshold = 0.99 * expected;
+    $display("full_rate: one packet in %0d of one beat, %0s queues: %0d beats, %0.3f per io_clk cycle, %0.3f per core cycle",
+             short, queue_choice == -2 ? "rotating" : "random", window_beats, per_io, per_core);
+    if (short == 8)
+      $display("FIGURE full_release_pct %0d", int'($floor(100.0 * per_io + 1.0e-6)));
+    if (per_core < threshold)
+      fail($sformatf("full_rate: %0.3f beats per core cycle (%0.3f per io_clk cycle) with the buffer full and one packet in %0d of one beat, below %0.4f (%0.2f and a 1%% allowance)",
+                     per_core, per_io, short, threshold, expected));
+    ob_stream_queue = -1;
+    ob_stream_mix = 0;
+    drain();
+  endtask
+
+  // round-robin among backlogged queues with the buffer full
+  task automatic full_order(int queue_choice);
+    start_up();
+    establish(8'h71);
+    exec_epoch = 8'h71;
+    dv_ready_percent = 100;
+    ob_stream_mix = 4;
+    ob_stream_queue = queue_choice;
+    ob_stream_on = 1'b1;
+    cycles(4000);
+    order_reset();
+    order_check = 1'b1;
+    cycles(4000);
+    order_check = 1'b0;
+    ob_stream_on = 1'b0;
+    $display("full_order: %0s queues: at most %0d blocks of one queue between two of a backlogged queue, more than two in %0d cases",
+             queue_choice == -2 ? "rotating" : queue_choice == -3 ? "eight random" : "random", order_worst, order_violations);
+    if (order_violations > 0)
+      fail($sformatf("full_order: %0s queues: %0s, %0d such cases",
+                     queue_choice == -2 ? "rotating" : queue_choice == -3 ? "eight random" : "random", order_example,
+                     order_violations));
+    ob_stream_queue = -1;
+    ob_stream_mix = 0;
+    drain();
+  endtask
+
+  task automatic test_full_buffer();
+    pause_fill();
+    full_rate(8, -1);
+    full_rate(2, -1);
+    full_order(-1);
+    full_order(-2);
+
+    // eight queues hold the buffer between them as at the default count
+    if (NUM_QUEUES > 8)
+      full_order(-3);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "single_queue": test_single_queue();
+      "dense": test_dense();
+      "idle_gap": test_idle_gap();
+      "rollback": test_rollback();
+      "core_reset": test_core_reset();
+      "io_reset": test_io_reset();
+      "errors": test_errors();
+      "epochs": begin
+        test_epochs();
+        drain();
+        test_epoch_wrap();
+        drain();
+        test_full_wrap();
+        drain();
+        test_replay_stall();
+      end
+      "reset_min": test_reset_min();
+      "protocol": test_protocol();
+      "epoch_wrap": test_epoch_wrap();
+      "full_wrap": test_full_wrap();
+      "replay_stall": test_replay_stall();
+      "commit_edges": test_commit_edges();
+      "full_buffer": test_full_buffer();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run
   initial begin
     real limit;
+    string names;
+    int comma;
     for (int e = 0; e < 256; e++)
       ob_epoch_beats[e] = 0;
     fab_history[0] = '0;
@@ -2651,31 +2976,17 @@ module ocb_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "single_queue": test_single_queue();
-      "dense": test_dense();
-      "idle_gap": test_idle_gap();
-      "rollback": test_rollback();
-      "core_reset": test_core_reset();
-      "io_reset": test_io_reset();
-      "errors": test_errors();
-      "epochs": begin
-        test_epochs();
+    // a comma separates tests that run in turn
+    names = test_name;
+    while (names.len() > 0) begin
+      comma = 0;
+      while (comma < names.len() && names[comma] != ",")
+        comma++;
+      run_test(names.substr(0, comma - 1));
+      names = comma < names.len() ? names.substr(comma + 1, names.len() - 1) : "";
+      if (names.len() > 0)
         drain();
-        test_epoch_wrap();
-        drain();
-        test_pause_wrap();
-        drain();
-        test_replay_stall();
-      end
-      "reset_min": test_reset_min();
-      "protocol": test_protocol();
-      "epoch_wrap": test_epoch_wrap();
-      "pause_wrap": test_pause_wrap();
-      "replay_stall": test_replay_stall();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    end
 
     drain();
     model.final_check();

@@ -147,7 +147,7 @@ What stays open on release 1.2:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
+| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the bench at `NUM_QUEUES` 24, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ocb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route with leaf balancing, detailed route, the last repair on the routed block (leaf balancing, slew, setup and hold, a full reroute), fill and GDS |
 | `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database; `make views-release` copies the text views into `views/release-1.2/`, and `make epochs-views-release` those of the changed block into `views/`; `make picture` draws `build/ocb/route.png` |
@@ -160,6 +160,7 @@ What stays open on release 1.2:
 | `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
+| `make check-bench-queues` | every bench run of `design.json`, built by Verilator as sign-off builds it, on a generated copy of the RTL, model and bench in `build/ocb/` with `NUM_QUEUES` set to `BENCH_QUEUES` (24 unless given, 8 for the default); `make check-bench-queues-selftest` runs it on a copy that drops bit 4 of `dv_queue` |
 | `make model` | the Murphi models of the protocol: messages, queue-manager pipeline, and serial epochs on each link with a run of the replaced rule that must fail (outside CI, about seven minutes) |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the routed block: the change file connects spare cells, only the changed nets are routed, and `build/metal_eco/` gets the database, DEF, GDS, SPEF and a timing report; `signoff/ocb_trial.toml` signs off the trial change |
 | `make check-base-layers` | the layers below the first routing metal of two GDS files (`BASE_LAYERS_REFERENCE`, `BASE_LAYERS_GDS`) are equal shape for shape; `make metal-eco` runs it on the release and the change |
