@@ -546,9 +546,10 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        waits for the device is replayed once the device drains, and a later
        rollback that drops 0x0C cannot replay it.
      - high
-     - The log replays the writes of the dropped range that it holds when
-       the rollback is taken and those of the set that arrive later. Writes
-       of the re-execution stay for their commit (Interface, Requests).
+     - In the rollback's trim step the log moves only the entries of the
+       dropped range into the replayed group. Entries of R and later epochs
+       stay for their commit, whenever they were logged (Interface,
+       Requests).
      - ``+test=commit_edges`` (with no logged write of the dropped range,
        and with one)
    * - F3
@@ -568,8 +569,10 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        with one packet in two of one beat, against 1.00 and 0.75
        (Specification, Access budgets).
      - medium
-     - Release keeps the Specification's rates with the buffer full, where
-       a release read that meets an ingress write slips by one cycle.
+     - A packet whose block was offered by an empty free map waits one
+       cycle while a two-beat read is in flight, so its bank write falls in
+       the cycle that the read leaves free (Specification, Access budgets).
+       At one packet in two of one beat the rate stays just under 0.75.
      - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
        4,300, at least 99% of the stated rate)
    * - F5
@@ -579,8 +582,10 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        descriptor read that waits for the port and the queue is left without
        a cached head.
      - medium
-     - A queue that loses its descriptor read misses at most one rotation
-       (Specification, Eligibility).
+     - A descriptor read that waits for the port is never replaced by a
+       prefetch, a queue without a cached head is refilled first, and the
+       refill pointer moves only when a refill is loaded (Specification,
+       Eligibility).
      - ``+test=full_buffer`` (at most two blocks of one queue between two
        of a backlogged queue, queues random and in turn, and at 24 queues
        eight random queues)
