@@ -442,7 +442,7 @@ Review of release 1.2: epochs that come round
 The Interface document, the reference model and the RTL of release 1.2 were
 read once against 8-bit serial epochs and links or queues that stay idle or
 stalled for 128 commits or more. Each finding was then run as a bench case on
-the RTL of release 1.2 and seen to fail there (runs/release-1.3.rst).
+the RTL of release 1.2 and seen to fail there (runs/functional_eco.rst).
 
 .. list-table::
    :header-rows: 1

@@ -253,7 +253,7 @@ typical-only views are estimates.
      - 0 (the kept wires not counted)
      - 96 markers after each of three tries, stopped
      - 90 buffers added
-   * - Release 1.3 ECO, last repair, route of every signal net, swaps (the block of runs/release-1.3.rst)
+   * - Release 1.3 ECO, last repair, route of every signal net, swaps (the block of runs/release-1.3-eco.rst)
      - repair, route, 6 threshold swaps, fill, GDS, views
      - -2.6 at SS (4 endpoints; -11.1 before the swaps)
      - 0.007

@@ -1,5 +1,5 @@
-Release 1.3 (not signed off)
-============================
+Release 1.3 as an ECO on release 1.2 (not signed off)
+=====================================================
 
 Release 1.3 is the functional ECO of runs/functional_eco.rst on the block of
 release 1.2. Its RTL, bench and model change passes the function checks of
@@ -203,7 +203,7 @@ item was the removed row. The project's own checks
 Views
 -----
 
-``views/`` holds the text views of this block, written by
+``views/`` held the text views of this block at commit 0ad7f26, written by
 ``make epochs-views`` and copied by ``make epochs-views-release``. Each
 interface's port budgets count from a register of its own unit (Integration
 notes, Constraints). They are the views of a block that is not signed off.
