@@ -213,7 +213,7 @@ BENCH_QUEUES_DIR ?= $(BUILD)/bench_queues_$(BENCH_QUEUES)
 
 .PHONY: check-bench-queues check-bench-queues-selftest
 check-bench-queues:
-	scripts/bench_queues --queues $(BENCH_QUEUES) --work $(BENCH_QUEUES_DIR)
+	scripts/bench_queues --queues $(BENCH_QUEUES) --work $(BENCH_QUEUES_DIR) --jobs $(NUM_CORES)
 
 # a copy whose device port drops bit 4 of dv_queue, which only queues 16 and up use
 check-bench-queues-selftest:
