@@ -880,6 +880,7 @@ module ocb_tb;
   task automatic test_workload();
     bit [7:0] committed;
     int release_result;
+    int accept_result;
     real latency;
     real latency_min;
     real latency_max;
@@ -982,8 +983,13 @@ module ocb_tb;
     commit(exec_epoch);
     drain();
 
-    $display("FIGURE accept_pct %0d", percent(accept_beats, accept_last - accept_first, core_period));
+    accept_result = percent(accept_beats, accept_last - accept_first, core_period);
+    $display("FIGURE accept_pct %0d", accept_result);
     $display("FIGURE release_pct %0d", release_result);
+    if (accept_result < 100)
+      fail($sformatf("burst accepted at %0d%% of the core_clk rate", accept_result));
+    if (release_result < 100)
+      fail($sformatf("committed backlog released at %0d%% of the io_clk rate", release_result));
     // The dv_ port shows the FIFO write three io_clk periods after the first synchronizer edge at the
     // earliest (two more stages and the device port's capture), and that many are taken off. The first
     // edge comes within one io_clk period of the write, and the smallest of ten samples at different
