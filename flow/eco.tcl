@@ -19,6 +19,24 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
+# flat names of balance nets
+# insert_buffer names a balance net inside the hierarchy of the load when the
+# load is a regional gate's clock pin (u_gate_hold/balance_2_clk4072), and the
+# netlist readers and the parasitics take the separator for a hierarchy. Such
+# a net takes its flat name here, so its routed parasitics are not read and
+# the repair estimates it from placement until the route below.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string first / $name] >= 0 && [string match *balance_* $name]} {
+    set flat [lindex [split $name /] end]
+    if {[$block findNet $flat] ne "NULL" || [$block findInst $flat] ne "NULL"} {
+      error "eco: balance net $name cannot take the flat name $flat"
+    }
+    $net rename $flat
+    puts "eco: balance net $name renamed $flat"
+  }
+}
+
 # parasitics of the routed block, as the route stage extracted them, each
 # corner read on its own
 # Extraction rewrites every routed wire and drops the router's patches, so
@@ -34,13 +52,13 @@ foreach corner {slow fast} {
 report_slack $reports/eco_timing_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
-# A net that shares its name with an instance, or a balance net with a
-# hierarchy separator, breaks the netlist readers and the parasitics. Such a
-# name is fixed in the stage that makes the net, so a clash stops here.
+# A net that shares its name with an instance breaks the netlist readers
+# and the parasitics. Such a name is fixed in the stage that makes the net,
+# so a clash stops here.
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$block findInst $name] ne "NULL" || ([string first / $name] >= 0 && [string match *balance_* $name])} {
-    error "eco: net $name clashes with an instance name or holds a hierarchy separator"
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: net $name clashes with an instance name"
   }
 }
 

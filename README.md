@@ -12,50 +12,35 @@ in the Specification and the Interface documents under `doc/`.
 ![floorplan of release 1.2: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
 
 The routed wires are in `runs/route.png` and the clock trees by region in
-`runs/clock.png`, all three drawn from the block of release 1.2;
-`runs/route_1.3.png` shows the routed wires of the changed block of
-release 1.3 (both drawn by `scripts/layout_picture.py` from the GDS).
+`runs/clock.png`, all three drawn from the block of release 1.3
+(`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Status: release 1.2 is signed off; release 1.3 is placed and routed as an
-ECO but not signed off: on the changed block setup at SS misses by 2.6 ps,
-and 7 pins exceed the slew limit at SS.** Release 1.3 changes the rules for dropped sets and for packets and
-writes that wait while 128 or more commits pass (Design review, Review of
-release 1.2). The change is an ECO on the database of release 1.2: the RTL
-and bench change is `eco/epochs.patch`, applied by make to a copy, and
-`flow/epochs.mk` and `flow/epochs_layout.mk` bring the changed logic onto
-the released block (runs/functional_eco.rst). The new bench cases fail on the
-RTL of release 1.2 and pass on the patch, and the patched copy passes the
-sign-off command's bench, coverage and mutant checks. The edited database is
-equivalent to the patched synthesis. Every released cell keeps its place and
-master; the new cells are placed around them, and every signal net is routed
-again with the clock nets held, because the new nets did not route around the
-released wires. Three rounds of repair on placement estimates left setup at
-SS between -74.5 and -111.6 ps once routed. A last repair on the routed
-block's own extraction (`flow/epochs_fix.tcl`) puts repeaters in front of
-the new loads that released gates drive across the block, and after its
-route and threshold swaps 4 endpoints stay under zero, the worst at
--2.6 ps. That block is the one that `make signoff` builds and signs off with
-`signoff/ocb_epochs.toml` (runs/release-1.3.rst).
+@@STATUS@@
 
-Release 1.2's release run,
-`signoff run signoff/ocb.toml --release` at f32c47e, ended in SIGNOFF PASS
-(30 passed), and the project's own checks passed on the same database.
+Release 1.3 changes the rules for dropped sets and for packets and writes
+that wait while 128 or more commits pass (Design review, Review of release
+1.2), and mends five faults found on its first RTL (Design review, Findings
+on release 1.3). It was first made as an ECO on the database of release
+1.2. After four attempts that block still missed setup at SS by 2.6 ps at 4
+endpoints and the slew limit at 7 pins (runs/functional_eco.rst,
+runs/release-1.3-eco.rst). The mends then changed the queue manager, the
+release unit, the replay log's rollback and ingress again, so
+release 1.3 was made instead as a new RTL freeze through the whole flow, in
+the outline and to the targets of release 1.2. The ECO's stages
+(`flow/epochs*.mk`, `flow/epochs_*.tcl`, `scripts/eco_cones.py`, `eco/`,
+`signoff/ocb_epochs.toml`) stay in the tree outside the build and CI. They
+run at commit 0ad7f26, where `rtl/` is release 1.2 and `make signoff` builds
+and signs off that ECO.
 
-Release 1.2 is the base layout for metal-only changes: 1,368 spare cells in
-72 clusters, the clock trunk of each clock routed under a rule of its own
-(double spacing on M4 to M7, double width on M6 and M7), and the power
-grid's new strap offsets. It was built by one `make signoff NUM_CORES=12`
-from a clean checkout of 466e296 (runs/release-1.2.rst). A second one, from
-a clean checkout of f91568b, ended in SIGNOFF PASS (31 passed) with the own
-checks passing, and gave the same databases and views
-(runs/clean_rebuild_1.2.rst). A metal-only trial
-change on it routed three nets, kept every other wire and every base layer,
-and is not released (runs/metal_eco_trial.rst, runs/release-1.2.rst).
+Release 1.2, signed off by `signoff run signoff/ocb.toml --release` at
+f32c47e (SIGNOFF PASS, 30 passed), is recorded in runs/release-1.2.rst and
+runs/clean_rebuild_1.2.rst, and its text views stay in `views/release-1.2/`.
 Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
 
-RTL freeze: commit fedc75f. The outline is fixed there: die 298.134 by
-150.120 µm, core 295.974 by 147.96 µm (43,792 µm²). An RTL change after
-freeze needs a reason from a report, a review or a failing test.
+RTL freeze of release 1.3: commit 713c8ee, in the outline fixed at the
+first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
+147.96 µm (43,792 µm²). An RTL change after freeze needs a reason from a
+report, a review or a failing test.
 
 ## Targets
 
@@ -150,10 +135,9 @@ What stays open on release 1.2:
 | `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the bench at `NUM_QUEUES` 24, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ocb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route with leaf balancing, detailed route, the last repair on the routed block (leaf balancing, slew, setup and hold, a full reroute), fill and GDS |
-| `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database; `make views-release` copies the text views into `views/release-1.2/`, and `make epochs-views-release` those of the changed block into `views/`; `make picture` draws `build/ocb/route.png` |
+| `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database with each interface's budgets counted from a register of its own unit; `make views-release` copies the text views into `views/`; `make picture` draws `build/ocb/route.png` |
 | `make floorplan-picture`, `make clock-picture` | `build/ocb/floorplan.png` (macros by use, fabric band, port groups, the four core_clk regions by their registers, trunk and gates) and `build/ocb/clock.png` (routed clock wires by region, io_clk and fab_clk), both drawn from the final database; copies are in `runs/` |
-| `make signoff` | the whole flow of release 1.2, the ECO of release 1.3 on it, then `signoff run signoff/ocb_epochs.toml` and the project's own checks on the changed block (`make epochs-own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make epochs-src`, `make epochs-synth`, `make epochs-edit`, `make epochs-final` | release 1.3 as an ECO: the copy of `rtl/`, `tb/` and `model/` with `eco/epochs.patch` applied, its synthesis, the netlist change on the database of release 1.2 (`scripts/eco_cones.py`, `flow/epochs_edit.tcl`), and its placement, repair, route and fill in `build/epochs/` |
+| `make signoff` | the whole flow, then `signoff run signoff/ocb.toml` and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares, spare cells by region and kind with their reach, timing models, the trunk rule's spacing; `make own-checks-selftest` runs each on a broken input |
 | `make mutant-proofs` | equivalence proofs of four mutants that survived the bench of release 1.1, each followed by a check on a copy that is not equivalent (about five minutes) |
 | `make ir-estimate` | static drop of a placed database from a power estimate, with drop maps; `make ir-estimate-selftest` feeds it a grid fed through the band alone |
@@ -190,5 +174,5 @@ packages it uses.
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | the run table, run records, and the layout, floorplan and clock pictures |
-| `eco/` | the change of release 1.3 as a patch to `rtl/`, `tb/` and `model/`, its design file, and the netlist lists of the ECO stage |
+| `eco/` | the ECO of release 1.3 on release 1.2 (patch, design file, netlist lists) and the metal-only trial change; the ECO runs at commit 0ad7f26 |
 | `tests/cases/` | test inputs written for the project |
