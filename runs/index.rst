@@ -261,10 +261,26 @@ typical-only views are estimates.
      - 0
      - 0
      - 90 buffers added
+   * - Release 1.3, first RTL, whole flow (trial, stopped)
+     - global route, stopped when the mended RTL was ready
+     - +0.4 after the second setup repair of the global route, flow estimate
+     - 0
+     - +10.0 after the second hold repair
+     - 0
+     - not routed
+     - 123,525 cells after the clock stage (14,777 hold buffers)
+   * - Release 1.3, new freeze at 713c8ee, whole flow
+     - @@STAGE@@
+     - @@WNS@@
+     - @@TNS@@
+     - @@HOLD@@
+     - 0
+     - @@DRC@@
+     - @@AREA@@
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3 and Release 1.3. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2 and Release 1.3. Routed figures come from the flow's own extraction.
