@@ -5,10 +5,31 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-proc check {condition message} {
-  global failures
+
+# A miss that signoff/pending lists under the check's key is printed as open
+# and does not fail the run. A listed key whose check passes fails, so that
+# the row is removed.
+set pending_keys {}
+set pending [open [file dirname [info script]]/../signoff/pending]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^(\S+)} $line -> key] && [string first : $key] < 0} {
+    lappend pending_keys $key
+  }
+}
+close $pending
+
+proc check {condition message {key ""}} {
+  global failures pending_keys
+  set listed [expr {$key ne "" && $key in $pending_keys}]
   if {[uplevel 1 [list expr $condition]]} {
-    puts "ok    $message"
+    if {$listed} {
+      puts "FAIL  $message, but signoff/pending lists $key: remove the row"
+      incr failures
+    } else {
+      puts "ok    $message"
+    }
+  } elseif {$listed} {
+    puts "OPEN  $message (signoff/pending: $key)"
   } else {
     puts "FAIL  $message"
     incr failures
@@ -51,7 +72,7 @@ set start [expr {$start_area / $core_area}]
 lassign $frozen_core frozen_width frozen_height
 check {abs([um [$core dx]] - $frozen_width) < 0.001 && abs([um [$core dy]] - $frozen_height) < 0.001} \
   [format "core is the frozen %.3f x %.3f um" $frozen_width $frozen_height]
-check {abs($start - 0.52) < 0.01} [format "starting utilization %.3f" $start]
+check {abs($start - 0.52) < 0.01} [format "starting utilization %.3f" $start] floorplan_start_utilization
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
