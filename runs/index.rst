@@ -270,13 +270,13 @@ typical-only views are estimates.
      - not routed
      - 123,525 cells after the clock stage (14,777 hold buffers)
    * - Release 1.3, new freeze at 713c8ee, whole flow
-     - @@STAGE@@
-     - @@WNS@@
-     - @@TNS@@
-     - @@HOLD@@
+     - final database, views and sign-off (runs/release-1.3.rst)
+     - +17.9 at SS (sign-off)
      - 0
-     - @@DRC@@
-     - @@AREA@@
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0
+     - 134,621 cells, 17,060 µm² of cells
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global

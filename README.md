@@ -9,13 +9,22 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![floorplan of release 1.2: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
+![floorplan of release 1.3: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
 
 The routed wires are in `runs/route.png` and the clock trees by region in
 `runs/clock.png`, all three drawn from the block of release 1.3
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-@@STATUS@@
+**Status: release 1.3 is placed and routed through the whole flow as a new
+RTL freeze, and every check of `signoff run signoff/ocb.toml` passed on it
+except the fault check, whose floorplan fault could not run; it is not
+signed off.** The own floorplan check found the starting utilization at
+53.5% in the frozen outline, against 52% within a point, which stopped that
+fault's clean run. The miss now stands in `signoff/pending` and the check
+prints it as open. With it, `signoff run --only faults` passed 8 of 8 (SIGNOFF PARTIAL, the other checks left out). The project's own checks passed
+(`make own-checks`: 0 of 8 failed). `signoff run --release` has not been
+run, and `make signoff` has not been run in one piece from a clean checkout
+of the last commit (runs/release-1.3.rst).
 
 Release 1.3 changes the rules for dropped sets and for packets and writes
 that wait while 128 or more commits pass (Design review, Review of release
@@ -44,76 +53,76 @@ report, a review or a failing test.
 
 ## Targets
 
-Figures are from the block of release 1.2: the sign-off run of its
-`make signoff` (built at 466e296), its release run at f32c47e, and
-`make own-checks` on the same database.
+Figures are from the block of release 1.3: the sign-off run
+`signoff run -j 12 --record signoff/ocb.toml` on the build of the new
+freeze (runs/release-1.3.rst), and `make own-checks` on the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted beats per core cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
+| Released beats per io_clk cycle, buffer full, one packet in eight of one beat | 100% | 99.9% | sign-off bench, `+test=full_buffer` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack, routed, both modes | 0 | func: +29.8 ps at SS, +156.8 ps at TT, +211.8 ps at FF; shift: +330.1 ps at SS; TNS 0 | signoff slack |
-| Hold slack, routed, both modes | 0 | +0.009 ps at FF (`scan_in[0]` to a scan input), +9.1 ps at TT, +17.2 ps at SS, the same in each mode; +7.6 ps at FF between registers; TNS 0 | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 334.9 ps, fab_clk 304.1 ps, io_clk 258.4 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 57.1 / 45.2 ps, io_clk 45.2 / 31.0 ps, fab_clk 8.3 / 12.8 ps | `make check-clock-report` |
+| Setup slack, routed, both modes | 0 | func: +17.9 ps at SS, +141.0 ps at TT, +202.2 ps at FF; shift: +320.3 ps at SS; TNS 0 | signoff slack |
+| Hold slack, routed, both modes | 0 | +10.0 ps at FF (`ob_queue[3]` to an ingress capture register), +19.5 ps at TT, +27.9 ps at SS, the same in each mode; TNS 0 | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 332.3 ps, fab_clk 308.7 ps, io_clk 266.5 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 41.5 / 35.5 ps, io_clk 53.1 / 34.4 ps, fab_clk 10.8 / 15.1 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
-| core_clk flops behind a regional gate | 90% | 95.5% (11,382 of 11,916) | `make check-gated-share` |
-| SLVT share of cells | 28% | 18.3% (24,247 of 132,587) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 51.5 ps worst clock pin | signoff clocks |
-| Static IR drop per rail | 3% | VDD 1.72%, VSS 1.99% at 138.1 mW (estimate: SRAM power from the specification's figures); maps in `runs/drop_vdd.png`, `runs/drop_vss.png` | signoff ir |
+| core_clk flops behind a regional gate | 90% | 95.5% (11,416 of 11,950) | `make check-gated-share` |
+| SLVT share of cells | 28% | 17.5% (23,509 of 134,621) | `make check-slvt-share` |
+| Clock slew at TT | 60 ps | 58.0 ps worst clock pin | signoff clocks |
+| Static IR drop per rail | 3% | VDD 1.64%, VSS 1.90% at 138.4 mW (estimate: SRAM power from the specification's figures) | signoff ir |
+| Starting utilization in the frozen outline | 52% | 53.5%, open (`signoff/pending`) | `make check-floorplan` |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
-| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 32 nets | `make check-trunk-spacing` |
+| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 31 nets | `make check-trunk-spacing` |
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.86 ps at SS and 0.84 ps at FF | `make check-model` |
-| Mutants and coverage | the specification's | pass: 93.3% of mutants, 90% in control logic | signoff mutants, coverage |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.96 ps at SS and 0.90 ps at FF | `make check-model` |
+| Mutants and coverage | the specification's | pass | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of release 1.2 (LEF, Liberty at SS and FF, SDC
-of both modes at each corner) are committed in `views/release-1.2/` by `make views-release`, and
-sign-off compares them with those just built (`[[rebuilt]]`). Of the
-mutants that survived the bench, the one in the queue manager's refill
-request is caught by `+test=single_queue` and the one that keeps a pending
-bit of queue 5 in `ocb_ingress` by `+test=epochs`. In the release block's
-mutant check four survive. `make mutant-proofs` proves three of them
-equivalent at their units' ports (runs/mutant_proofs.rst): the reset value
-of `ocb_hold_bank`'s staging flag, the missing reset of `ocb_checkpoint`'s
-watermark flags, and the chained refill pick in `ocb_queue_mgr`. It also
-proves the grant term of `ocb_queue_mgr`'s `active` output equivalent, a
-survivor of release 1.1. The sign-off mutant check now marks that one
-equivalent itself: it keeps a mutant as a survivor when its own proof is
-undecided after its time limit, and in the clean rebuild of release 1.1
-that proof's log stops at 13.8 s without a result, while in the seventh run
-it ended proved in 16.9 s. On release 1.2 one survivor stays a miss:
-`ocb_replay_log` can empty its dropped set on a later beat of a write. The
-rule that it mutates, a set emptied by a write at or after the restart
-epoch, is gone in release 1.3, where each epoch leaves the set at a commit,
-and the mutant check of the patched copy leaves no survivor in the replay
-log. Its four survivors are the ones above, in units that the change leaves
-as they are.
+The hand-off text views of release 1.3 (LEF, Liberty at SS and FF, SDC of
+both modes at each corner) are committed in `views/` by `make
+views-release`, and sign-off compares them with those just built
+(`[[rebuilt]]`). Each interface's port budgets count from a register of its
+own unit (Integration notes). The views of release 1.2 stay in
+`views/release-1.2/`. In the mutant check four mutants survive, the same
+four as on release 1.2, and `make mutant-proofs` proves each equivalent at
+its unit's ports on the RTL of the new freeze (runs/mutant_proofs.rst): the
+reset value of `ocb_hold_bank`'s staging flag, the missing reset of
+`ocb_checkpoint`'s watermark flags, the chained refill pick in
+`ocb_queue_mgr`, and the grant term of its `active` output. A fifth, in the
+ingress term that keeps bank writes off the release's read cycles, is
+caught by `+test=workload`. The bench also runs at `NUM_QUEUES` 24
+(`make check-bench-queues`, in CI).
 
 What stays open on release 1.3:
 
-- Setup at SS on the changed block: -2.6 ps, 4 endpoints (the queue
-  manager's grant registers behind a released reset path, and one
-  dropped-set register), on the flow's extraction. Four attempts missed
-  (runs/functional_eco.rst); it stands in `signoff/pending`. Each full
-  route moves released wires, and the route of the changed nets alone did
-  not come clean, since its global route does not count the kept wires.
-- Slew at SS on the changed block: 7 pins over 320 ps, worst 365.6 ps on
-  the net of a released replay-log gate that drives new loads. It stands in
-  `signoff/pending`; hold at FF is +5.2 ps on the flow's extraction.
-- `make signoff` from a clean checkout of a 1.3 commit has not been run, nor
-  has `signoff run --release`. The figures of the development build's
-  sign-off run are recorded in `runs/signoff.csv` (`--record`).
+- At one packet in two of one beat, with the buffer full, release settles
+  just under the Specification's 0.75 beat per core cycle: 0.746 at 8
+  queues and 0.743 at 24 in the bench, against its bar of 0.7425 (99%),
+  and 0.739 to 0.748 over several seeds in runs outside the bench. The
+  descriptor macro is then busy in 96 to 99% of cycles.
+- The replay log's half of the fault mended for a write decided in the
+  cycle after a commit (Design review, F1) has no bench case, since that
+  cycle cannot be seen at the ports.
 - Writes waiting inside the inbound FIFO are decided only at its core end
   (Design review, E6). If the log stays full while `rp_` stalls for 128
   commits or more, such a write can be decided too late.
 - `+test=epochs` still sends one packet 128 epochs from the committed epoch,
-  which the Interface now excludes. It is kept because it covers the mutant
-  of R42, and it passes on both releases.
+  which the Interface excludes. It is kept because it covers the mutant of
+  R42.
+- The crossing checks of `signoff/ocb_epochs.toml` and
+  `signoff/ocb_trial.toml` were not run on their layouts, which build at
+  commit 0ad7f26 (rows in `signoff/pending`).
+- The starting utilization of 53.5% in the outline frozen at the first
+  freeze, against 52% within a point. The flow derives 300.186 by 150.120
+  µm for 52% from this netlist. The outline was kept, as the change asked,
+  and the block meets timing and routes in it.
+- A full sign-off run with the floorplan miss listed, `make signoff` in one
+  piece from a clean checkout, and `signoff run --release` remain to be
+  run.
 
 What stays open on release 1.2:
 
