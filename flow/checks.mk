@@ -223,3 +223,35 @@ check-bench-queues-selftest:
 	  echo "bench_queues passed a copy that sends queues 16 to 23 as 0 to 7"; exit 1; \
 	fi
 	grep '^FAIL test=workload: BENCH FAIL .*dv_' $(SELFTEST)/bench_queues.out
+
+# replay log at a commit's edge
+# The unit is driven at its own ports, because the block's inbound FIFO keeps
+# the block bench from handing a write over in a chosen cycle.
+LOG_EDGE_RTL ?= rtl/ocb_replay_log.sv
+LOG_EDGE_DIR ?= $(BUILD)/log_commit_edge
+LOG_EDGE_SOURCES = macros/fakeram_256x128.v macros/fakeram7_128x64.v rtl/ocb_sram_256x128.sv rtl/ocb_sram_128x64.sv \
+	$(LOG_EDGE_RTL) tb/ocb_replay_log_tb.sv
+
+.PHONY: check-log-commit-edge check-log-commit-edge-selftest
+check-log-commit-edge:
+	@mkdir -p $(LOG_EDGE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD --x-initial unique --x-assign unique --build-jobs $(NUM_CORES) -j $(NUM_CORES) \
+		--top-module ocb_replay_log_tb --Mdir $(LOG_EDGE_DIR)/obj -o bench $(LOG_EDGE_SOURCES) \
+		> $(LOG_EDGE_DIR)/build.log 2>&1 || { tail -n 20 $(LOG_EDGE_DIR)/build.log; exit 1; }
+	$(LOG_EDGE_DIR)/obj/bench > $(LOG_EDGE_DIR)/run.log 2>&1; status=$$?; \
+	grep -v '^- ' $(LOG_EDGE_DIR)/run.log; \
+	test $$status -eq 0 && test "$$(grep -v '^- ' $(LOG_EDGE_DIR)/run.log | tail -n 1)" = "BENCH PASS"
+
+# a copy whose intake decision reads the dropped set as it stood before the commit
+check-log-commit-edge-selftest:
+	@mkdir -p $(SELFTEST)/log_commit_edge
+	sed -f tests/cases/log_stale_set.sed rtl/ocb_replay_log.sv > $(SELFTEST)/log_commit_edge/ocb_replay_log.sv
+	if cmp -s rtl/ocb_replay_log.sv $(SELFTEST)/log_commit_edge/ocb_replay_log.sv; then \
+	  echo "tests/cases/log_stale_set.sed left rtl/ocb_replay_log.sv unchanged"; exit 1; \
+	fi
+	if $(MAKE) --no-print-directory check-log-commit-edge LOG_EDGE_RTL=$(SELFTEST)/log_commit_edge/ocb_replay_log.sv \
+		LOG_EDGE_DIR=$(SELFTEST)/log_commit_edge > $(SELFTEST)/log_commit_edge.out 2>&1; then \
+	  echo "the replay log bench passed a copy that reads the stale dropped set"; exit 1; \
+	fi
+	grep '^BENCH FAIL commit, 1 beat, offset 0: replayed on rp_' $(SELFTEST)/log_commit_edge.out

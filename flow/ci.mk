@@ -12,6 +12,8 @@ ci:
 	}; \
 	step "sources and testbench" signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff; \
 	step "testbench at NUM_QUEUES 24" $(MAKE) --no-print-directory check-bench-queues BENCH_QUEUES=24; \
+	step "replay log at a commit's edge" $(MAKE) --no-print-directory check-log-commit-edge; \
+	step "replay log at a commit's edge, self-test" $(MAKE) --no-print-directory check-log-commit-edge-selftest; \
 	step "placement and floorplan targets" $(MAKE) --no-print-directory ci-place; \
 	step "early sign-off" signoff run $(CI_CONFIG) --early $(CI_PLACED_DB) --out $(BUILD)/ci/signoff_early; \
 	echo "$$passed passed, $$failed failed"; \
