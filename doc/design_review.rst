@@ -539,7 +539,9 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        the cycle after a commit from the set with that commit's clear
        applied.
      - ``+test=commit_edges`` (the write one to three cycles after the
-       commit, and after the rollback)
+       commit, and after the rollback), and for the log the unit bench of
+       ``make check-log-commit-edge`` (a write handed over three cycles
+       before to three after the edge, in CI)
    * - F2
      - Commit 0x0A, ``dv_ready`` low, twelve committed writes, then rollback
        C' 0x0A, R 0x0C. An ``ib_`` write of 0x0C logged while the cut-back
@@ -574,7 +576,8 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        the cycle that the read leaves free (Specification, Access budgets).
        At one packet in two of one beat the rate stays just under 0.75.
      - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
-       4,300, at least 99% of the stated rate)
+       4,300, at least 99% of the stated rate). At one packet in two of one
+       beat, seeds 6 and 8 of 1 to 10 miss that bar at 8 queues.
    * - F5
      - Committed writes of one or two beats to random queues with the
        buffer full. A queue that holds 71 to 79 committed blocks is passed
