@@ -577,7 +577,8 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        At one packet in two of one beat the rate stays just under 0.75.
      - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
        4,300, at least 99% of the stated rate). At one packet in two of one
-       beat, seeds 6 and 8 of 1 to 10 miss that bar at 8 queues.
+       beat, seeds 5 and 7 of 1 to 10 miss that bar at 8 queues (0.742) and
+       seeds 3, 4 and 6 at 24 (0.739 to 0.740).
    * - F5
      - Committed writes of one or two beats to random queues with the
        buffer full. A queue that holds 71 to 79 committed blocks is passed
