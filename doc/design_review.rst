@@ -574,7 +574,10 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
      - A packet whose block was offered by an empty free map waits one
        cycle while a two-beat read is in flight, so its bank write falls in
        the cycle that the read leaves free (Specification, Access budgets).
-       At one packet in two of one beat the rate stays just under 0.75.
+       At one packet in two of one beat the rate stays just under 0.75: a
+       read that lands while the outbound FIFO is full is made again, and
+       stores of a block offered the cycle before stage their bank writes
+       on read cycles.
      - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
        4,300, at least 99% of the stated rate). At one packet in two of one
        beat, seeds 5 and 7 of 1 to 10 miss that bar at 8 queues (0.742) and

@@ -283,9 +283,10 @@ within one access for p up to 0.2 (one packet in five). Above that, ingress
 keeps its full rate and release gets r = 1 − p beats a cycle while the buffer
 fills. With p = 0.5 release falls to 0.5 beat, 62% of the io_clk rate. Once the
 buffer is full, intake and release settle at a = r = min(0.8, 1 − p / 2).
-Where 1 − p / 2 is the smaller, that figure needs the descriptor macro in every
-cycle, and the cycles that the macro loses between accesses leave the block
-about 1% below it. The io_clk rate is then kept for p below 0.4, and a stream of
+Where 1 − p / 2 is the smaller, that figure needs the hold bank and the
+descriptor macro in every cycle. The block stays up to 1.5% below it, because a
+read that lands while the outbound FIFO is full is made again, and some of the
+cycles that a two-beat read leaves free carry no staged write. The io_clk rate is then kept for p below 0.4, and a stream of
 doorbells alone moves 0.5 beat a cycle. The hold bank that takes all one-beat packets in the worst
 case carries the same load as the descriptor macro, and the limit is the same.
 

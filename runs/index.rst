@@ -270,7 +270,8 @@ typical-only views are estimates.
      - not routed
      - 123,525 cells after the clock stage (14,777 hold buffers)
    * - Release 1.3, new freeze at 713c8ee, whole flow
-     - final database, views and sign-off (runs/release-1.3.rst)
+     - final database, views, sign-off, and ``--release`` at aed2f22:
+       SIGNOFF PASS (runs/release-1.3.rst)
      - +17.9 at SS (sign-off)
      - 0
      - +10.0 at FF (sign-off)

@@ -4,9 +4,10 @@ Release 1.3
 Release 1.3 is a new RTL freeze (commit 713c8ee) placed and routed through
 the whole flow in the outline of release 1.2. Its RTL is that of the ECO of
 runs/functional_eco.rst, now in ``rtl/``, ``tb/`` and ``model/``, with five
-faults mended (Design review, Findings on release 1.3). Every check of the sign-off command passed on it, the fault check only in a
-second run once the floorplan miss below was listed, so no single run has
-ended in SIGNOFF PASS and the block is not signed off.
+faults mended (Design review, Findings on release 1.3). It is signed off:
+``make signoff`` with ``--release`` on the build of the new freeze ended in
+SIGNOFF PASS, and the project's own checks passed on the same database
+(Release run, below).
 
 Why a new freeze
 ----------------
@@ -229,6 +230,117 @@ The project's own checks passed on the same database (``0 of 8 failed``,
    compared 7198 arcs of 2425 ports at 5 fF (largest difference 0.96 ps at SS, 0.90 ps at FF)
    31 rule nets, 51 net and layer pairs, 0 places closer than the rule
 
+Release run
+-----------
+
+With the floorplan row in ``signoff/pending``, the clone was brought to
+aed2f22 (the record and README of the sign-off run above, and the floorplan
+check; no stage's inputs changed) and ran::
+
+   make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
+
+``make`` found every stage up to date and ran ``signoff run -j 12 --release
+signoff/ocb.toml`` (50 minutes), then the project's own checks. The sign-off
+run ended:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  bench        17 of 17 items passed, 98 s
+   PASS  crossings    6 of 6 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 105 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  lvs          7 of 7 items passed, 284 s
+   PASS  macros       15 of 15 items passed, 489 s
+   PASS  parasitics   3 of 3 items passed, 511 s
+   PASS  electrical   13 of 13 items passed, 511 s
+   PASS  corners      11 of 11 items passed, 512 s
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  power        5 of 5 items passed, 531 s
+   PASS  gatesim      24 of 24 items passed, 586 s
+   PASS  mutants      2 of 2 items passed, 688 s
+   PASS  drc          3 of 3 items passed, 702 s
+   PASS  ir           2 of 2 items passed, 744 s
+   PASS  rtl          7 of 7 items passed, 762 s
+   PASS  routing      5 of 5 items passed, 882 s
+   PASS  clocks       22 of 22 items passed, 1609 s
+   PASS  exceptions   3 of 3 items passed, 1610 s
+   PASS  constrained  19 of 19 items passed, 1610 s
+   PASS  sdc          22 of 22 items passed, 1611 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 1400 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ocb: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Its 25 recorded figures equal those that the ``--record`` run above wrote
+to ``runs/signoff.csv``, to that file's rounding (setup +17.91 ps, hold
++10.04 ps, 138.36 mW, 17,060 µm² of cells). ``rebuilt`` found the committed
+views equal to the built ones. The rows of ``signoff/pending``
+for ``ocb_epochs`` and ``ocb_trial`` name other configurations, and the
+floorplan row names the project's own check, so none of them is open here.
+
+The project's own checks of the same ``make signoff`` passed on the same
+database with the figures of the earlier run (``0 of 8 failed``: scan
+shift, four-state, clock reports at both corners in both modes, gated share
+95.5%, SLVT share 17.5%, 1,368 spares with none in use, 7,198 model arcs,
+trunk spacing). ``make signoff`` exited 0 after 59 minutes 50 seconds, its
+largest process at 11.7 GB (GNU time).
+
+Views
+-----
+
+``make views`` wrote these from the final database. The text views are
+committed in ``views/`` and equal the built ones (``rebuilt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - MD5
+   * - ``ocb.gds``
+     - 187,822,950
+     - ``7b415cbf822b02ccecaa421c9dc8e37c``
+   * - ``ocb.v``
+     - 22,690,176
+     - ``e5d00df4254215a84bdc16dfc79f43ba``
+   * - ``ocb_slow.spef``
+     - 224,831,224
+     - ``7bf9e8fa65cc8b71d3e6ee09ac8be186``
+   * - ``ocb_fast.spef``
+     - 224,831,224
+     - ``f2094088074ec2b3932297fe4bf688da``
+   * - ``ocb.lef``
+     - 368,735
+     - ``98250bb2c20c96d37e7b127f3f4670d4``
+   * - ``ocb_slow.lib``
+     - 1,992,430
+     - ``09cd87adb4566dd12a63d60eab66142a``
+   * - ``ocb_fast.lib``
+     - 1,986,742
+     - ``94f8f2f291f9aded3b44819a22786d6f``
+   * - ``ocb_func_slow.sdc``
+     - 1,037,600
+     - ``455fd9299b13ae40322da4705ce0fad9``
+   * - ``ocb_func_fast.sdc``
+     - 1,038,200
+     - ``a30ce0c6baafc597e3cb249182c62304``
+   * - ``ocb_shift_slow.sdc``
+     - 1,040,798
+     - ``fa15602722713070fe512386c549e859``
+   * - ``ocb_shift_fast.sdc``
+     - 1,036,337
+     - ``32fc4306aa658f8ff3c6bfe122dfafb0``
+
 Clocks
 ------
 
@@ -337,17 +449,95 @@ prints:
    full_order: eight random queues: at most 1 blocks of one queue between two of a backlogged queue, more than two in 0 cases
 
 The rate bar is 99% of the Specification's figure. At one packet in two of
-one beat the block stays just under 0.75: runs outside the bench on the RTL
-with the F4 mend alone, five seeds at 8 and three at 24, gave 0.739 to 0.748, and the bench's seed passes
-its bar by 0.001 at 24. The descriptor macro is then busy in 96 to 99% of
-cycles, and 0.75 would take every cycle. This stays open.
+one beat the block stays just under 0.75, where the descriptor macro is
+needed in every cycle. ``+test=full_buffer`` with ``+seed=1`` to ``+seed=10``
+on the builds of ``scripts/bench_queues`` (RTL of the new freeze) gave:
 
-Not covered by a bench case: the replay log's half of F1 (an inbound write
-that reaches the log end of the inbound FIFO in the cycle after such a
-commit), because that cycle cannot be seen at the ports and the reference
-model decides a write when its last beat is taken on ``ib_``. Runs outside
-the bench that swept an inbound write in 200 ps steps around the commit
-found five writes replayed before the mend and none after.
+.. list-table::
+   :header-rows: 1
+
+   * - Queues
+     - One packet in eight of one beat (beats per core cycle)
+     - One packet in two of one beat
+     - Seeds under the bar of 0.7425
+   * - 8
+     - 0.798 to 0.800
+     - 0.742 to 0.748
+     - 5 and 7 (0.742)
+   * - 24
+     - 0.798 to 0.800
+     - 0.739 to 0.746
+     - 3, 4 and 6 (0.739 to 0.740)
+
+The bench runs seed 1, which passes at both counts. The five seeds under the
+bar are a listed miss, and the bar is left as it is. The pause, order and
+one-in-eight rate cases passed on every seed. This stays open.
+
+A probe in a scratch copy of the bench (seeds 1, 5 and 7 at 8 queues, the
+3,000 cycles of the window) counted each cycle of the release unit's hold
+bank port. 0.75 needs the port busy in every cycle and no read made twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Beats per core cycle
+     - One-beat reads
+     - Two-beat reads
+     - Cycles after a two-beat read
+     - Held by a staged write
+     - Reads made again
+     - Descriptor macro idle
+   * - 1
+     - 0.746
+     - 752
+     - 743
+     - 743
+     - 709
+     - 53
+     - 47
+   * - 5
+     - 0.742
+     - 732
+     - 747
+     - 747
+     - 729
+     - 45
+     - 54
+   * - 7
+     - 0.742
+     - 737
+     - 746
+     - 745
+     - 707
+     - 65
+     - 33
+
+The descriptor macro was idle only when it had nothing to do, and the
+release unit always had a grant waiting, so the macro does not set the
+rate. Two causes do. A read is made again when it lands while the outbound
+FIFO is full (``ocb_release.sv``, the capture assumes the FIFO keeps
+taking beats; the FIFO has eight entries behind a three-stage pointer
+synchronizer). And 118 to 123 of the cycles that a two-beat read leaves free
+carry no staged write, while about 720 staged writes fall on read cycles:
+ingress holds a store back for one cycle only on a block's first offer, and
+360 to 398 stores a window take a block offered the cycle before.
+
+The replay log's half of F1 cannot be reached from the ports, since a write
+crosses the inbound FIFO before the log decides it. ``make
+check-log-commit-edge`` drives the unit ``ocb_replay_log`` at its own ports
+(``tb/ocb_replay_log_tb.sv``) and hands a write of 0x48, of one and of four
+beats, over at each edge from three before to three after the one that moves
+the committed epoch from 0xC5 to 0x1D, by a commit and by a rollback with C'
+0x1D and R 0x48. All 28 trials pass on the new freeze. On the log of the
+first RTL of release 1.3 the offset-0 trials fail, and the rollback trials
+at offsets 1 to 3 too, where that RTL replayed the write of R (F2)::
+
+   BENCH FAIL commit, 1 beat, offset 0: replayed on rp_ where the write should be logged (10 trials failed)
+
+Its self-test runs the bench on a copy whose intake reads the stale set
+(``tests/cases/log_stale_set.sed``) and passes only when the bench fails at
+offset 0. CI runs both. The unit has no queue count, so the bench runs once.
 
 The mutant check on the mended RTL first kept a survivor in the new ingress
 term (``candidate_absent`` stuck at 1), which holds every store behind a

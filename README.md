@@ -15,16 +15,16 @@ The routed wires are in `runs/route.png` and the clock trees by region in
 `runs/clock.png`, all three drawn from the block of release 1.3
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Status: release 1.3 is placed and routed through the whole flow as a new
-RTL freeze, and every check of `signoff run signoff/ocb.toml` passed on it
-except the fault check, whose floorplan fault could not run; it is not
-signed off.** The own floorplan check found the starting utilization at
-53.5% in the frozen outline, against 52% within a point, which stopped that
-fault's clean run. The miss now stands in `signoff/pending` and the check
-prints it as open. With it, `signoff run --only faults` passed 8 of 8 (SIGNOFF PARTIAL, the other checks left out). The project's own checks passed
-(`make own-checks`: 0 of 8 failed). `signoff run --release` has not been
-run, and `make signoff` has not been run in one piece from a clean checkout
-of the last commit (runs/release-1.3.rst).
+**Status: release 1.3 is signed off.** `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` on the build of the new RTL freeze, its checkout
+at aed2f22, ended in SIGNOFF PASS (30 passed; not applicable: lock, frozen,
+antenna, levels), and the project's own checks passed on the same database
+(0 of 8 failed). The flow's stages were built from a clean clone of the
+freeze, with the ECO stage run again after one mend of its script
+(runs/release-1.3.rst). One listed miss of the new freeze's own floorplan
+check stands in `signoff/pending`, the starting utilization of 53.5% in the
+frozen outline, and at one packet in two of one beat the full buffer's
+release rate stays just under the Specification's figure (below).
 
 Release 1.3 changes the rules for dropped sets and for packets and writes
 that wait while 128 or more commits pass (Design review, Review of release
@@ -53,9 +53,10 @@ report, a review or a failing test.
 
 ## Targets
 
-Figures are from the block of release 1.3: the sign-off run
-`signoff run -j 12 --record signoff/ocb.toml` on the build of the new
-freeze (runs/release-1.3.rst), and `make own-checks` on the same database.
+Figures are from the block of release 1.3: the release run `signoff run
+-j 12 --release signoff/ocb.toml` of `make signoff` on the build of the new
+freeze, whose figures equal those of the earlier `--record` run
+(runs/release-1.3.rst), and the own checks of the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -101,12 +102,12 @@ What stays open on release 1.3:
 
 - At one packet in two of one beat, with the buffer full, release settles
   just under the Specification's 0.75 beat per core cycle: 0.746 at 8
-  queues and 0.743 at 24 in the bench, against its bar of 0.7425 (99%),
-  and 0.739 to 0.748 over several seeds in runs outside the bench. The
-  descriptor macro is then busy in 96 to 99% of cycles.
-- The replay log's half of the fault mended for a write decided in the
-  cycle after a commit (Design review, F1) has no bench case, since that
-  cycle cannot be seen at the ports.
+  queues and 0.743 at 24 with the bench's seed, against its bar of 0.7425
+  (99%), and over seeds 1 to 10 0.742 to 0.748 at 8 and 0.739 to 0.746 at
+  24, so five of the twenty runs miss the bar (runs/release-1.3.rst). A
+  read that lands while the outbound FIFO is full is made again, and
+  stores of a block offered the cycle before stage their bank writes on
+  read cycles. Mending either changes the RTL and needs a new layout.
 - Writes waiting inside the inbound FIFO are decided only at its core end
   (Design review, E6). If the log stays full while `rp_` stalls for 128
   commits or more, such a write can be decided too late.
@@ -120,9 +121,6 @@ What stays open on release 1.3:
   freeze, against 52% within a point. The flow derives 300.186 by 150.120
   µm for 52% from this netlist. The outline was kept, as the change asked,
   and the block meets timing and routes in it.
-- A full sign-off run with the floorplan miss listed, `make signoff` in one
-  piece from a clean checkout, and `signoff run --release` remain to be
-  run.
 
 What stays open on release 1.2:
 
@@ -154,6 +152,7 @@ What stays open on release 1.2:
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
 | `make check-bench-queues` | every bench run of `design.json`, built by Verilator as sign-off builds it, on a generated copy of the RTL, model and bench in `build/ocb/` with `NUM_QUEUES` set to `BENCH_QUEUES` (24 unless given, 8 for the default); `make check-bench-queues-selftest` runs it on a copy that drops bit 4 of `dv_queue` |
+| `make check-log-commit-edge` | a bench of the replay log alone at its ports (`tb/ocb_replay_log_tb.sv`, Verilator): an inbound write handed over from three cycles before to three after the edge that takes its epoch out of the dropped set, by a commit and by a rollback, is replayed before the edge and logged from it on; `make check-log-commit-edge-selftest` runs it on a copy whose intake reads the set as it stood before the commit, and passes when the bench fails |
 | `make model` | the Murphi models of the protocol: messages, queue-manager pipeline, and serial epochs on each link with a run of the replaced rule that must fail (outside CI, about seven minutes) |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the routed block: the change file connects spare cells, only the changed nets are routed, and `build/metal_eco/` gets the database, DEF, GDS, SPEF and a timing report; `signoff/ocb_trial.toml` signs off the trial change |
 | `make check-base-layers` | the layers below the first routing metal of two GDS files (`BASE_LAYERS_REFERENCE`, `BASE_LAYERS_GDS`) are equal shape for shape; `make metal-eco` runs it on the release and the change |
