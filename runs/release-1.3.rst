@@ -295,6 +295,59 @@ shift, four-state, clock reports at both corners in both modes, gated share
 trunk spacing). ``make signoff`` exited 0 after 59 minutes 50 seconds, its
 largest process at 11.7 GB (GNU time).
 
+Clean rebuild
+-------------
+
+A second build ran in one invocation, in a clone of 6a51146 whose build
+folder started empty::
+
+   git clone REPOSITORY ocb && cd ocb        # at 6a51146
+   ln -s EMPTY_FOLDER build
+   make signoff NUM_CORES=12
+
+Between aed2f22 and 6a51146 only the replay log's unit bench, CI, the
+documents and the run record changed, none of them an input of a flow stage
+or of the sign-off bench. The flow ran 2 hours 3 minutes, beside the
+release run above for its first 30 minutes and beside bench runs of three
+threads or fewer, and ``make signoff`` took 3 hours 10 minutes in all, its
+largest process at 31.8 GB (GNU time).
+
+.. list-table:: Stage run times of the clean rebuild (12 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Synthesis, scan replacement
+     - 2.3
+   * - Floorplan, power grid
+     - 1.2
+   * - Placement, scan stitching
+     - 4.0
+   * - Clock tree
+     - 6.4
+   * - Global route with hold repair and leaf balancing
+     - 34.0
+   * - Detailed route and extraction
+     - 25.1
+   * - ECO, with its detailed route, extraction and reports
+     - 37.6
+   * - Fill, GDS
+     - 2.5
+   * - Views at SS and FF
+     - 10.4
+   * - ``signoff run signoff/ocb.toml``, faults included
+     - 49.2
+   * - The project's eight own checks
+     - 17.6
+
+Its sign-off run ended ``SIGNOFF PASS ocb: 30 passed; not applicable: lock,
+frozen, antenna, levels``, and its own checks ``0 of 8 failed``. The ECO
+stage added the same 1,162 cells and resized the same 81. Of the 125
+figures in the two runs' reports all but the bench's simulation time are
+equal. The netlist, LEF, Liberty and SDC views have the MD5 sums of the
+table below, the two SPEF files differ only in their ``*DATE`` line, and
+the GDS only in the dates of its library and structure records.
+
 Views
 -----
 

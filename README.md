@@ -20,8 +20,10 @@ SIGNOFF_FLAGS=--release` on the build of the new RTL freeze, its checkout
 at aed2f22, ended in SIGNOFF PASS (30 passed; not applicable: lock, frozen,
 antenna, levels), and the project's own checks passed on the same database
 (0 of 8 failed). The flow's stages were built from a clean clone of the
-freeze, with the ECO stage run again after one mend of its script
-(runs/release-1.3.rst). One listed miss of the new freeze's own floorplan
+freeze, with the ECO stage run again after one mend of its script. A second
+build, one `make signoff NUM_CORES=12` from a clean clone of 6a51146, also
+ended in SIGNOFF PASS with 0 of 8 own checks failed, and gave the same
+netlist and views (runs/release-1.3.rst). One listed miss of the new freeze's own floorplan
 check stands in `signoff/pending`, the starting utilization of 53.5% in the
 frozen outline, and at one packet in two of one beat the full buffer's
 release rate stays just under the Specification's figure (below).
