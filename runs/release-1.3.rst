@@ -116,7 +116,6 @@ beside it. Its check lines:
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      7 of 7 items passed, 3 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 54 s
@@ -241,11 +240,12 @@ check; no stage's inputs changed) and ran::
 
 ``make`` found every stage up to date and ran ``signoff run -j 12 --release
 signoff/ocb.toml`` (50 minutes), then the project's own checks. The sign-off
-run ended:
+run ended as below. The lock check's line, not applicable because the clone
+has no lock folder beside it, is left out here and above; the lock was
+compared in the working checkout (``signoff lock``: LOCK PASS).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      7 of 7 items passed, 1 s
    N/A   antenna      the kit has no antenna rules
