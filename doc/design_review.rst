@@ -573,15 +573,14 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
      - medium
      - A packet whose block was offered by an empty free map waits one
        cycle while a two-beat read is in flight, so its bank write falls in
-       the cycle that the read leaves free (Specification, Access budgets).
-       At one packet in two of one beat the rate stays just under 0.75: a
-       read that lands while the outbound FIFO is full is made again, and
-       stores of a block offered the cycle before stage their bank writes
-       on read cycles.
+       the cycle that the read leaves free. A two-beat read goes ahead of
+       staged writes while no block is offered and the queue manager holds
+       a spare grant with every head cached, and the writes take the cycle
+       after it (Specification, Access budgets).
      - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
-       4,300, at least 99% of the stated rate). At one packet in two of one
-       beat, seeds 5 and 7 of 1 to 10 miss that bar at 8 queues (0.742) and
-       seeds 3, 4 and 6 at 24 (0.739 to 0.740).
+       4,300, at least 99% of the stated rate). Over seeds 1 to 10, one
+       packet in two of one beat gives 0.748 to 0.758 at 8 queues and
+       0.755 to 0.761 at 24, and one in eight gives 0.797 to 0.800.
    * - F5
      - Committed writes of one or two beats to random queues with the
        buffer full. A queue that holds 71 to 79 committed blocks is passed

@@ -225,7 +225,17 @@ way would settle on the release's read cycles, so a packet does not take a
 block in the first cycle in which the block is offered if a two-beat read is in
 flight, since its staged write would meet the next read. It takes it one cycle
 later, and the write then falls in the cycle after the next two-beat read,
-which the release cannot use. With a share p of
+which the release cannot use. A two-beat read goes ahead of the staged writes
+in both banks, however, when no read is in flight, the free bitmap offers no
+block, and the queue manager holds a spare grant and has the head block of
+every queue that holds a block in its cache (registered a cycle earlier). The
+staged writes then wait one cycle and take the cycle after the read, which has
+no read. No new write can arrive in that cycle, because ingress stores only
+into an offered block. Otherwise the writes keep their priority, so that the
+release does not outrun the queue manager. Its cache is refilled only in
+cycles that the descriptor macro has free, and a queue left without a cached
+head would be passed over while queues that are fed from appends are granted.
+With a share p of
 one-beat packets, a packet carries 2 − p beats on average, and each packet
 takes one descriptor write on arrival and one descriptor read on release.
 
@@ -283,12 +293,13 @@ within one access for p up to 0.2 (one packet in five). Above that, ingress
 keeps its full rate and release gets r = 1 − p beats a cycle while the buffer
 fills. With p = 0.5 release falls to 0.5 beat, 62% of the io_clk rate. Once the
 buffer is full, intake and release settle at a = r = min(0.8, 1 − p / 2).
-Where 1 − p / 2 is the smaller, that figure needs the hold bank and the
-descriptor macro in every cycle. The block stays up to 1.5% below it, because a
-read that lands while the outbound FIFO is full is made again, and some of the
-cycles that a two-beat read leaves free carry no staged write. The io_clk rate is then kept for p below 0.4, and a stream of
-doorbells alone moves 0.5 beat a cycle. The hold bank that takes all one-beat packets in the worst
-case carries the same load as the descriptor macro, and the limit is the same.
+Where 1 − p / 2 is the smaller, that figure needs the descriptor macro in every
+cycle. The hold banks can carry more than that figure only because two-beat
+reads go ahead of staged writes as described above, and the block comes within
+1% of it. The io_clk
+rate is then kept for p below 0.4, and a stream of doorbells alone moves 0.5
+beat a cycle. The hold bank that takes all one-beat packets in the worst case
+carries the same load as the descriptor macro, and the limit is the same.
 
 A single queue can be granted every second cycle, one block at a time. It moves
 one beat a cycle with 64-byte writes and 0.5 beat a cycle with one-beat packets

@@ -8,7 +8,7 @@
 # harness on a copy that is not equivalent, which must fail.
 
 MUTANT_BUILD ?= build/formal/mutants
-MUTANTS := queue_chain_pick queue_active_grant checkpoint_watermark_reset hold_staging_reset
+MUTANTS := queue_chain_pick queue_active_grant checkpoint_watermark_reset hold_staging_reset hold_local_reset
 MUTANT_TIMEOUT ?= 900
 
 TOP_queue_chain_pick := ocb_queue_mgr
@@ -32,6 +32,12 @@ GOLD_hold_staging_reset := rtl/ocb_hold_bank.sv
 GATE_hold_staging_reset := MUTANT
 EXCLUDE_hold_staging_reset := w:staging_valid %d
 OWN_ASSERTS_hold_staging_reset := yes
+
+TOP_hold_local_reset := ocb_hold_bank
+GOLD_hold_local_reset := rtl/ocb_hold_bank.sv
+GATE_hold_local_reset := MUTANT
+EXCLUDE_hold_local_reset := w:staging_valid %d w:local_rst %d
+OWN_ASSERTS_hold_local_reset := yes
 
 .PHONY: mutant-proofs
 mutant-proofs: $(foreach m,$(MUTANTS),$(MUTANT_BUILD)/$(m)/proof.pass $(MUTANT_BUILD)/$(m)_check/proof.fail)

@@ -138,11 +138,14 @@ module ocb #(
   logic                    grant_doorbell;
   logic                    grant_length;
   logic                    grant_take;
+  logic                    grant_spare;
+  logic                    heads_cached;
   logic [NUM_QUEUES*8-1:0] queue_tails;
   logic                    queue_quiet;
   logic                    queue_active;
   logic [1:0]              bank_busy;
   logic                    bank_reserve;
+  logic                    read_first;
   logic [1:0]              bank_read;
   logic [7:0]              bank_row;
   logic [1:0]              bank_capture;
@@ -426,6 +429,7 @@ module ocb #(
     .write_data  (hold_data0),
     .write_busy  (bank_busy[0]),
     .read_valid  (bank_read[0]),
+    .read_first  (read_first),
     .read_row    (bank_row),
     .capture     (bank_capture[0]),
     .capture_data(capture_data0)
@@ -439,6 +443,7 @@ module ocb #(
     .write_data  (hold_data1),
     .write_busy  (bank_busy[1]),
     .read_valid  (bank_read[1]),
+    .read_first  (read_first),
     .read_row    (bank_row),
     .capture     (bank_capture[1]),
     .capture_data(capture_data1)
@@ -468,6 +473,8 @@ module ocb #(
     .grant_doorbell   (grant_doorbell),
     .grant_length     (grant_length),
     .grant_take       (grant_take),
+    .grant_spare      (grant_spare),
+    .heads_cached     (heads_cached),
     .queue_tails      (queue_tails),
     .quiet            (queue_quiet),
     .active           (queue_active)
@@ -484,11 +491,15 @@ module ocb #(
     .grant_doorbell(grant_doorbell),
     .grant_length  (grant_length),
     .grant_take    (grant_take),
+    .grant_spare   (grant_spare),
+    .heads_cached  (heads_cached),
     .bank_busy     (bank_busy),
+    .block_offered (candidate_valid),
     .bank_read     (bank_read),
     .bank_row      (bank_row),
     .bank_capture  (bank_capture),
     .bank_reserve  (bank_reserve),
+    .read_first    (read_first),
     .capture_data0 (capture_data0),
     .capture_data1 (capture_data1),
     .fifo_valid    (outbound_write_valid),

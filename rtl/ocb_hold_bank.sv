@@ -8,6 +8,7 @@ module ocb_hold_bank (
   output logic         write_busy,
 
   input  logic         read_valid,
+  input  logic         read_first,
   input  logic [7:0]   read_row,
   input  logic         capture,
   output logic [255:0] capture_data
@@ -18,6 +19,7 @@ module ocb_hold_bank (
   logic [7:0]   staging_row;
   logic [255:0] staging_data;
   logic         macro_enable;
+  logic         macro_write;
   logic [7:0]   macro_row;
   logic [127:0] read_low;
   logic [127:0] read_high;
@@ -28,12 +30,14 @@ module ocb_hold_bank (
   end
 
   // write staging
+  // a staged write waits one cycle behind a two-beat read that goes first, and no new write
+  // can arrive in that cycle
   always_ff @(posedge hold_clk) begin
     if (local_rst) begin
       staging_valid <= 1'b0;
     end
     else begin
-      staging_valid <= write_valid;
+      staging_valid <= write_valid || (staging_valid && read_first);
     end
   end
 
@@ -44,15 +48,16 @@ module ocb_hold_bank (
     end
   end
 
-  // the staged write owns the port, and the release unit holds its read for a cycle
+  // the staged write owns the port unless a two-beat read goes first
   assign write_busy = staging_valid;
   assign macro_enable = staging_valid || read_valid;
-  assign macro_row = staging_valid ? staging_row : read_row;
+  assign macro_write = staging_valid && !read_first;
+  assign macro_row = macro_write ? staging_row : read_row;
 
   ocb_sram_256x128 u_low (
     .clk  (hold_clk),
     .ce   (macro_enable),
-    .we   (staging_valid),
+    .we   (macro_write),
     .addr (macro_row),
     .wdata(staging_data[127:0]),
     .rdata(read_low)
@@ -61,7 +66,7 @@ module ocb_hold_bank (
   ocb_sram_256x128 u_high (
     .clk  (hold_clk),
     .ce   (macro_enable),
-    .we   (staging_valid),
+    .we   (macro_write),
     .addr (macro_row),
     .wdata(staging_data[255:128]),
     .rdata(read_high)

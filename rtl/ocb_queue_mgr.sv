@@ -24,6 +24,8 @@ module ocb_queue_mgr #(
   output logic                    grant_doorbell,
   output logic                    grant_length,
   input  logic                    grant_take,
+  output logic                    grant_spare,
+  output logic                    heads_cached,
 
   output logic [NUM_QUEUES*8-1:0] queue_tails,
   output logic                    quiet,
@@ -129,6 +131,7 @@ module ocb_queue_mgr #(
   logic [NUM_QUEUES-1:0] refill_pointer;
   logic [NUM_QUEUES-1:0] refill_need;
   logic [NUM_QUEUES-1:0] refill_head;
+  logic [NUM_QUEUES-1:0] head_missing;
   logic [NUM_QUEUES-1:0] refill_request;
   logic                  refill_first;
   logic [NUM_QUEUES-1:0] refill_winner;
@@ -508,6 +511,24 @@ module ocb_queue_mgr #(
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       queue_tails[q*8 +: 8] = tail[q];
+    end
+  end
+
+  assign grant_spare = spare_valid;
+
+  // every queue that holds a block has its head cached, registered for the release unit
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      head_missing[q] = !head_valid[q] && !empty[q];
+    end
+  end
+
+  always_ff @(posedge release_clk) begin
+    if (local_rst) begin
+      heads_cached <= 1'b0;
+    end
+    else begin
+      heads_cached <= head_missing == '0;
     end
   end
 

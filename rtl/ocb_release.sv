@@ -10,12 +10,16 @@ module ocb_release (
   input  logic         grant_doorbell,
   input  logic         grant_length,
   output logic         grant_take,
+  input  logic         grant_spare,
+  input  logic         heads_cached,
 
   input  logic [1:0]   bank_busy,
+  input  logic         block_offered,
   output logic [1:0]   bank_read,
   output logic [7:0]   bank_row,
   output logic [1:0]   bank_capture,
   output logic         bank_reserve,
+  output logic         read_first,
   input  logic [255:0] capture_data0,
   input  logic [255:0] capture_data1,
 
@@ -56,6 +60,7 @@ module ocb_release (
   block_t       source;
   logic         source_valid;
   logic [1:0]   source_banks;
+  logic [1:0]   bank_blocked;
   logic         read_allowed;
   logic         issue;
   logic         held_write;
@@ -104,7 +109,21 @@ module ocb_release (
   // the capture must be able to take this block two edges later if the fifo keeps taking beats
   assign read_allowed = !flight_valid
                      || (!flight.length && (!held_valid || held_beat == held.length));
-  assign issue = source_valid && read_allowed && (source_banks & bank_busy) == 2'b00;
+
+  // two-beat read ahead of staged writes
+  // The read goes first only with no read in flight and no block offered to ingress, so
+  // the next cycle has no read and no new write and the staged writes take it. It also
+  // needs a spare grant and every head cached. Otherwise the writes keep the port, so that
+  // the release does not outrun the queue manager, whose cache refills need idle
+  // descriptor cycles.
+  assign read_first = source_valid
+                   && source.length
+                   && !flight_valid
+                   && !block_offered
+                   && grant_spare
+                   && heads_cached;
+  assign bank_blocked = read_first ? 2'b00 : bank_busy;
+  assign issue = source_valid && read_allowed && (source_banks & bank_blocked) == 2'b00;
 
   assign bank_read = issue ? source_banks : 2'b00;
   assign bank_row = source.row;

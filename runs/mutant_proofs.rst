@@ -49,6 +49,28 @@ proved equivalent by ``make mutant-proofs``, and one is still open.
      - a later beat of a write at or after R can empty the dropped set
      - open, see below
 
+The mutant check on the RTL with the two-beat read priority (Specification,
+Access budgets) kept two further survivors. It draws its mutants from the
+text of the RTL, so their numbers change between runs, and the first was not
+drawn in the last run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Change, as ``signoff run`` gives it
+     - Effect
+     - Outcome
+   * - ``rtl/ocb_release.sv:118``: ``source_valid && source.length`` stuck
+       at 0, in the logic of ``read_first``
+     - two-beat reads never go ahead of staged writes
+     - open, see below
+   * - ``rtl/ocb_hold_bank.sv:28``: ``local_rst`` stuck at 0, in
+       ``u_hold_bank0``
+     - a write that a two-beat read held back when a reset came is made in
+       the next cycle instead of dropped
+     - proved (``hold_local_reset``)
+
 Proofs
 ------
 
@@ -92,26 +114,35 @@ neighbouring units and give the reason in the harness.
    * - ``hold_staging_reset``
      - ``ocb_hold_bank``. No write while ``local_rst`` is high, no read or
        capture in the cycle after a cycle of ``local_rst``, and a row is read
-       only after a write to it. Outside those cycles every pin must agree.
-       In them the mutant may only write the row and data of the last write
-       again, or a row not written since power-up.
+       only after a write to it. ``read_first`` comes only with a read and
+       without a write, and the cycle after it has no read. Outside those
+       cycles every pin must agree. In them the mutant may only write the row
+       and data of the last write again, the row and data still staged, or a
+       row not written since power-up.
      - a mutant that writes the neighbouring row during reset
+   * - ``hold_local_reset``
+     - ``ocb_hold_bank``, with the assumptions of ``hold_staging_reset``.
+       ``local_rst`` is left out of the comparison.
+     - a hold bank without a reset whose staged write never clears
 
 The run of ``make -j3 mutant-proofs`` on a clean build folder took 1 min
-39 s::
+45 s::
 
    queue_chain_pick               [proof] DONE (PASS, rc=0)   39 s
    queue_chain_pick_check         failed assertion ... assert_auto_miter ... at  step 26
-   queue_active_grant             [proof] DONE (PASS, rc=0)   63 s
+   queue_active_grant             [proof] DONE (PASS, rc=0)   66 s
    queue_active_grant_check       failed assertion ... assert_auto_miter ... at  step 24
    checkpoint_watermark_reset     [proof] DONE (PASS, rc=0)   14 s
    checkpoint_watermark_reset_check  failed assertion ... assert_auto_miter ... at  step 46
-   hold_staging_reset             [proof] DONE (PASS, rc=0)   21 s
-   hold_staging_reset_check       failed assertion ... harness.sv:120 ... step 22
+   hold_staging_reset             [proof] DONE (PASS, rc=0)   3 s
+   hold_staging_reset_check       failed assertion ... harness.sv:138 ... step 22
+   hold_local_reset               [proof] DONE (PASS, rc=0)   2 s
+   hold_local_reset_check         failed assertion ... harness.sv:136 ... step 22
    queue_chain_pick: proved, and its check fails as it must
    queue_active_grant: proved, and its check fails as it must
    checkpoint_watermark_reset: proved, and its check fails as it must
    hold_staging_reset: proved, and its check fails as it must
+   hold_local_reset: proved, and its check fails as it must
 
 The first harness of ``checkpoint_watermark_reset`` let both flags rise in
 the second cycle of a reset that followed another after one idle cycle.
@@ -144,6 +175,18 @@ The bench was built against the mutated netlist of the release run
 The other five survivors pass the new test. ``signoff run signoff/ocb.toml
 --only design,bench -j 3`` passes (design 14 of 14, bench 17 of 17, 23 s),
 and ``+test=epochs`` grew from 1,654 to 1,746 cycles.
+
+Two-beat read priority
+----------------------
+
+The mutant turns off the rule that lets a two-beat read go ahead of staged
+writes, and only the rate shows it. At the default seed the bench then gives
+0.746 beat per core cycle at one packet in two of one beat, above its bar of
+0.7425, while seeds 5 and 7 give 0.742. Runs outside the bench at one packet
+in four of one beat, whose figure is 0.8, gave 0.790 to 0.795 over seeds 1 to
+10 without the rule and 0.792 to 0.798 over seeds 1 to 40 at 8 and 24 queues
+with it. Such a run is too close to its bar of 0.792 to tell the two apart,
+so it was not added to the bench.
 
 Mutant 107
 ----------

@@ -1,12 +1,15 @@
 // The two hold banks differ in the cycles that follow a cycle of local_rst,
 // where the mutant's staging_valid is high. There the mutant may only write
-// the row and data of the last write again, or a row that no write has reached
-// since power-up, which the release unit never reads before it is written.
+// the row and data of the last write again, the row and data still staged
+// from a write that a two-beat read held back when the reset came, or a row
+// that no write has reached since power-up. The release unit never reads the
+// last two before they are written again, because a reset frees every block.
 module harness (
   input         clock,
   input         core_rst,
   input         write_valid,
   input         read_valid,
+  input         read_first,
   input  [7:0]  read_row,
   input         capture
 );
@@ -28,6 +31,7 @@ module harness (
     .in_core_rst(core_rst),
     .in_write_valid(write_valid),
     .in_read_valid(read_valid),
+    .in_read_first(read_first),
     .in_read_row(read_row),
     .in_capture(capture),
     .gold_write_busy(gold_write_busy), .gate_write_busy(gate_write_busy),
@@ -54,6 +58,7 @@ module harness (
   reg [127:0] last_low = 128'd0;
   reg [127:0] last_high = 128'd0;
   reg         any_write = 1'b0;
+  reg         read_first_last = 1'b0;
 
   always @(posedge clock) begin
     if (cycle != 5'd31) begin
@@ -67,6 +72,7 @@ module harness (
     end
     core_rst_last <= core_rst;
     core_rst_before <= core_rst_last;
+    read_first_last <= read_first;
     if (gold_low_ce && gold_low_we) begin
       written[gold_low_addr] <= 1'b1;
       last_row <= gold_low_addr;
@@ -99,6 +105,18 @@ module harness (
     end
   end
 
+  // A read that goes ahead of a staged write is a two-beat read, issued while
+  // ingress has no block to store into, and the cycle after it has no read.
+  always @* begin
+    if (read_first) begin
+      assume (read_valid);
+      assume (!write_valid);
+    end
+    if (read_first_last) begin
+      assume (!read_valid);
+    end
+  end
+
   // a block is read only after its packet has been written
   always @* begin
     if (read_valid) begin
@@ -127,7 +145,9 @@ module harness (
           assert (gate_low_we);
           assert (!written[gate_low_addr]
                   || (any_write && gate_low_addr == last_row
-                      && gate_low_wdata == last_low && gate_high_wdata == last_high));
+                      && gate_low_wdata == last_low && gate_high_wdata == last_high)
+                  || (gate_low_addr == gate_staging_row
+                      && {gate_high_wdata, gate_low_wdata} == gate_staging_data));
         end
       end
     end

@@ -3,10 +3,11 @@
 # renamed to <unit>_mutant. Each text must occur exactly once in the unit, so a
 # later edit of the RTL stops the proof instead of mutating the wrong line.
 
-# The first four are the survivors of signoff's mutant check, the others the
+# The first five are the survivors of signoff's mutant check, the others the
 # checks that must fail: a chain refill that ignores read_next_is_data, an
 # active output without refill_need, a watermark_sent with no reset at all,
-# and a mutant hold bank that writes the wrong row during reset.
+# a hold bank without a reset whose staged write never clears, and a mutant
+# hold bank that writes the wrong row during reset.
 set mutants {
   hold_staging_reset {
     file rtl/ocb_hold_bank.sv
@@ -14,6 +15,14 @@ set mutants {
     edits {
       {"if (local_rst) begin\n      staging_valid <= 1'b0;"
        "if (local_rst) begin\n      staging_valid <= 1'b1;"}
+    }
+  }
+  hold_local_reset {
+    file rtl/ocb_hold_bank.sv
+    module ocb_hold_bank
+    edits {
+      {"    local_rst <= core_rst;"
+       "    local_rst <= 1'b0;"}
     }
   }
   checkpoint_watermark_reset {
@@ -68,14 +77,24 @@ set mutants {
        "      ck_rsp_data <= '0;\n"}
     }
   }
+  hold_local_reset_check {
+    file rtl/ocb_hold_bank.sv
+    module ocb_hold_bank
+    edits {
+      {"    local_rst <= core_rst;"
+       "    local_rst <= 1'b0;"}
+      {"staging_valid <= write_valid || (staging_valid && read_first);"
+       "staging_valid <= write_valid || staging_valid;"}
+    }
+  }
   hold_staging_reset_check {
     file rtl/ocb_hold_bank.sv
     module ocb_hold_bank
     edits {
       {"if (local_rst) begin\n      staging_valid <= 1'b0;"
        "if (local_rst) begin\n      staging_valid <= 1'b1;"}
-      {"assign macro_row = staging_valid ? staging_row : read_row;"
-       "assign macro_row = staging_valid ? staging_row ^ 8'(local_rst) : read_row;"}
+      {"assign macro_row = macro_write ? staging_row : read_row;"
+       "assign macro_row = macro_write ? staging_row ^ 8'(local_rst) : read_row;"}
     }
   }
 }

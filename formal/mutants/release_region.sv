@@ -21,9 +21,11 @@ module release_region (
   output logic           queue_quiet,
 
   input  logic [1:0]     bank_busy,
+  input  logic           block_offered,
   output logic [1:0]     bank_read,
   output logic [7:0]     bank_row,
   output logic [1:0]     bank_capture,
+  output logic           read_first,
   input  logic [255:0]   capture_data0,
   input  logic [255:0]   capture_data1,
   output logic           fifo_valid,
@@ -55,6 +57,8 @@ module release_region (
   logic        grant_doorbell;
   logic        grant_length;
   logic        grant_take;
+  logic        grant_spare;
+  logic        heads_cached;
   logic        queue_active;
   logic        release_active;
 
@@ -84,6 +88,8 @@ module release_region (
     .grant_doorbell   (grant_doorbell),
     .grant_length     (grant_length),
     .grant_take       (grant_take),
+    .grant_spare      (grant_spare),
+    .heads_cached     (heads_cached),
     .queue_tails      (queue_tails),
     .quiet            (queue_quiet),
     .active           (queue_active)
@@ -100,10 +106,14 @@ module release_region (
     .grant_doorbell(grant_doorbell),
     .grant_length  (grant_length),
     .grant_take    (grant_take),
+    .grant_spare   (grant_spare),
+    .heads_cached  (heads_cached),
     .bank_busy     (bank_busy),
+    .block_offered (block_offered),
     .bank_read     (bank_read),
     .bank_row      (bank_row),
     .bank_capture  (bank_capture),
+    .read_first    (read_first),
     .capture_data0 (capture_data0),
     .capture_data1 (capture_data1),
     .fifo_valid    (fifo_valid),
