@@ -364,7 +364,8 @@ block before *C* passes its epoch by 128, each late packet or write of a
 dropped epoch finds its epoch in the set, and the re-execution cannot use the
 number again until the epoch has left. The controller never commits, or names
 as *C'*, an abandoned epoch, and epochs never decrease on a link within one
-execution. Since *R* is after *C'*, a dropped range holds at most 126 epochs.
+execution. On each link, every packet or write of the execution that a rollback
+ends arrives before the first packet or write of its re-execution. Since *R* is after *C'*, a dropped range holds at most 126 epochs.
 
 The dropped set is tested before the committed epoch, on both links. A late
 packet of the dropped set is therefore discarded, and a late inbound write of

@@ -399,9 +399,10 @@ sequence is:
    of the dropped range is left in the log.
 
 The log starts its part only after the cut, so writes of the re-execution may
-already be logged by then. Because epochs never decrease on a link within one
-execution, their entries lie behind those of the dropped range, and the move
-stops at the first entry outside the range. Writes of the dropped range that
+already be logged by then. Because every write of the execution that a
+rollback ends reaches the log before the first write of its re-execution
+(Interface, Requests), their entries lie behind those of the dropped range, and
+the move stops at the first entry outside the range. Writes of the dropped range that
 reach the log before it starts are logged as open and move with their entries.
 
 Ingress and the replay log each keep a dropped set of 256 bits, one per epoch
