@@ -224,6 +224,34 @@ check-bench-queues-selftest:
 	fi
 	grep '^FAIL test=workload: BENCH FAIL .*dv_' $(SELFTEST)/bench_queues.out
 
+# the full buffer over seeds
+# Sign-off runs +test=full_buffer with the bench's default seed alone. This
+# runs it with seeds RATE_SEEDS at NUM_QUEUES 8 and 24 on the generated copies
+# of scripts/bench_queues: the pause with the buffer full, the settled rates at
+# one packet in eight and in two of one beat, each within 1% of the
+# Specification's figure, and the round-robin order among backlogged queues.
+RATE_SEEDS ?= 1 10
+RATE_SEEDS_DIR ?= $(BUILD)/rate_seeds
+
+.PHONY: check-rate-seeds check-rate-seeds-selftest
+check-rate-seeds:
+	@failed=0; \
+	for queues in 8 24; do \
+	  scripts/bench_queues --queues $$queues --work $(RATE_SEEDS_DIR)/$$queues --jobs $(NUM_CORES) \
+	    --test full_buffer --seeds $(RATE_SEEDS) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# a copy whose two-beat reads never go ahead of staged hold bank writes, which
+# misses the one-in-two rate at seeds 5 and 7 at 8 queues
+check-rate-seeds-selftest:
+	@mkdir -p $(SELFTEST)
+	if scripts/bench_queues --queues 8 --work $(SELFTEST)/rate_seeds --jobs $(NUM_CORES) --test full_buffer --seeds $(RATE_SEEDS) \
+		--damage rtl/ocb_release.sv tests/cases/release_read_first_off.sed > $(SELFTEST)/rate_seeds.out; then \
+	  echo "the full buffer over seeds passed a copy without the two-beat read priority"; exit 1; \
+	fi
+	grep '^FAIL test=full_buffer,seed=[0-9]*: BENCH FAIL .*full_rate: .* one packet in 2 of one beat' $(SELFTEST)/rate_seeds.out
+
 # replay log at a commit's edge
 # The unit is driven at its own ports, because the block's inbound FIFO keeps
 # the block bench from handing a write over in a chosen cycle.

@@ -64,7 +64,7 @@ drawn in the last run.
    * - ``rtl/ocb_release.sv:118``: ``source_valid && source.length`` stuck
        at 0, in the logic of ``read_first``
      - two-beat reads never go ahead of staged writes
-     - open, see below
+     - caught by ``make check-rate-seeds``, see below
    * - ``rtl/ocb_hold_bank.sv:28``: ``local_rst`` stuck at 0, in
        ``u_hold_bank0``
      - a write that a two-beat read held back when a reset came is made in
@@ -187,6 +187,15 @@ in four of one beat, whose figure is 0.8, gave 0.790 to 0.795 over seeds 1 to
 10 without the rule and 0.792 to 0.798 over seeds 1 to 40 at 8 and 24 queues
 with it. Such a run is too close to its bar of 0.792 to tell the two apart,
 so it was not added to the bench.
+
+``make check-rate-seeds`` runs ``+test=full_buffer`` with seeds 1 to 10 at 8
+and 24 queues, outside sign-off, whose bench has its twelve runs.
+``make check-rate-seeds-selftest`` makes the mutant's change with
+``tests/cases/release_read_first_off.sed`` and runs the seeds at 8 queues:
+seeds 5 and 7 fail at 0.742 beat per core cycle, under the bar of 0.7425, and
+the other eight pass. On the unchanged RTL all twenty runs pass, with 0.748 to
+0.758 at 8 queues and 0.755 to 0.761 at 24. Sign-off's mutant check does not
+run these seeds, so there the mutant stays a survivor.
 
 Mutant 107
 ----------

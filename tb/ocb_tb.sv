@@ -2874,7 +2874,7 @@ module ocb_tb;
     per_core = real'(window_beats) * core_period / (window_end - window_start);
 
     // a 1% allowance covers the beats that the FIFO and the device port hold at the window's edges
-    expected = short == 2 ? 0.75 : 0.8;
+    expected = 1.0 - 0.5 / real'(short) < 0.8 ? 1.0 - 0.5 / real'(short) : 0.8;
     threshold = 0.99 * expected;
     $display("full_rate: one packet in %0d of one beat, %0s queues: %0d beats, %0.3f per io_clk cycle, %0.3f per core cycle",
              short, queue_choice == -2 ? "rotating" : "random", window_beats, per_io, per_core);
@@ -2952,6 +2952,14 @@ module ocb_tb;
       "replay_stall": test_replay_stall();
       "commit_edges": test_commit_edges();
       "full_buffer": test_full_buffer();
+      "full_rate": begin
+        int short = 8;
+        void'($value$plusargs("short=%d", short));
+        if (short < 1)
+          fail($sformatf("full_rate: +short=%0d, one packet in fewer than one", short));
+        else
+          full_rate(short, -1);
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1,0 +1,1 @@
+s/^  assign read_first = source_valid$/  assign read_first = 1'b0 \&\& source_valid/

@@ -154,6 +154,7 @@ What stays open on release 1.2:
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
 | `make check-bench-queues` | every bench run of `design.json`, built by Verilator as sign-off builds it, on a generated copy of the RTL, model and bench in `build/ocb/` with `NUM_QUEUES` set to `BENCH_QUEUES` (24 unless given, 8 for the default); `make check-bench-queues-selftest` runs it on a copy that drops bit 4 of `dv_queue` |
+| `make check-rate-seeds` | `+test=full_buffer` with `+seed=1` to `+seed=10` (`RATE_SEEDS`) at `NUM_QUEUES` 8 and 24, on the generated copies of `scripts/bench_queues`: the pause with the buffer full, the settled release rates at one packet in eight and in two of one beat within 1% of the Specification's figures, and the round-robin order among backlogged queues; `make check-rate-seeds-selftest` runs it at 8 queues on a copy whose two-beat reads never go ahead of staged hold bank writes, and passes when a run fails at one packet in two |
 | `make check-log-commit-edge` | a bench of the replay log alone at its ports (`tb/ocb_replay_log_tb.sv`, Verilator): an inbound write handed over from three cycles before to three after the edge that takes its epoch out of the dropped set, by a commit and by a rollback, is replayed before the edge and logged from it on; `make check-log-commit-edge-selftest` runs it on a copy whose intake reads the set as it stood before the commit, and passes when the bench fails |
 | `make model` | the Murphi models of the protocol: messages, queue-manager pipeline, and serial epochs on each link with a run of the replaced rule that must fail (outside CI, about seven minutes) |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the routed block: the change file connects spare cells, only the changed nets are routed, and `build/metal_eco/` gets the database, DEF, GDS, SPEF and a timing report; `signoff/ocb_trial.toml` signs off the trial change |
