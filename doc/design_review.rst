@@ -578,9 +578,13 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        a spare grant with every head cached, and the writes take the cycle
        after it (Specification, Access budgets).
      - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
-       4,300, at least 99% of the stated rate). Over seeds 1 to 10, one
-       packet in two of one beat gives 0.748 to 0.758 at 8 queues and
-       0.755 to 0.761 at 24, and one in eight gives 0.797 to 0.800.
+       4,300, at least 99% of the stated rate), and ``make
+       check-rate-seeds`` with seeds 1 to 10 at 8 and 24 queues: one packet
+       in two of one beat gives 0.748 to 0.758 at 8 queues and 0.755 to
+       0.761 at 24, and one in eight 0.797 to 0.800. Outside the stated
+       mix, ``+test=full_rate`` at 8 queues over the same seeds gives 0.793
+       to 0.797 with ``+short=4`` and 0.785 to 0.792 with ``+short=3``,
+       where 9 of the 10 runs miss the 99% bar of 0.792.
    * - F5
      - Committed writes of one or two beats to random queues with the
        buffer full. A queue that holds 71 to 79 committed blocks is passed

@@ -294,12 +294,13 @@ keeps its full rate and release gets r = 1 − p beats a cycle while the buffer
 fills. With p = 0.5 release falls to 0.5 beat, 62% of the io_clk rate. Once the
 buffer is full, intake and release settle at a = r = min(0.8, 1 − p / 2).
 Where 1 − p / 2 is the smaller, that figure needs the descriptor macro in every
-cycle. The hold banks can carry more than that figure only because two-beat
-reads go ahead of staged writes as described above, and the block comes within
-1% of it. The io_clk
-rate is then kept for p below 0.4, and a stream of doorbells alone moves 0.5
-beat a cycle. The hold bank that takes all one-beat packets in the worst case
-carries the same load as the descriptor macro, and the limit is the same.
+cycle, and the hold banks keep up with it only because two-beat reads go ahead
+of staged writes as described above. The block then comes within 1% of it. For
+p below 0.4 the bound is the io_clk rate, which the block keeps within 1% up to
+one packet in four of one beat. At one in three it stays up to 2% below, for a
+cause not yet traced (Design review, F4). A stream of doorbells alone moves 0.5 beat a cycle. The hold bank
+that takes all one-beat packets in the worst case carries the same load as the
+descriptor macro, and the limit is the same.
 
 A single queue can be granted every second cycle, one block at a time. It moves
 one beat a cycle with 64-byte writes and 0.5 beat a cycle with one-beat packets
