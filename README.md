@@ -148,7 +148,7 @@ What stays open on release 1.2:
 | `make floorplan-picture`, `make clock-picture` | `build/ocb/floorplan.png` (macros by use, fabric band, port groups, the four core_clk regions by their registers, trunk and gates) and `build/ocb/clock.png` (routed clock wires by region, io_clk and fab_clk), both drawn from the final database; copies are in `runs/` |
 | `make signoff` | the whole flow, then `signoff run signoff/ocb.toml` and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, trunk report, gated-flop and SLVT shares, spare cells by region and kind with their reach, timing models, the trunk rule's spacing; `make own-checks-selftest` runs each on a broken input |
-| `make mutant-proofs` | equivalence proofs of four mutants that survived the bench of release 1.1, each followed by a check on a copy that is not equivalent (about five minutes) |
+| `make mutant-proofs` | equivalence proofs of five mutants that survived sign-off's mutant check, four of them since release 1.1, each followed by a check on a copy that is not equivalent (about five minutes) |
 | `make ir-estimate` | static drop of a placed database from a power estimate, with drop maps; `make ir-estimate-selftest` feeds it a grid fed through the band alone |
 | `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
