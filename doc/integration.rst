@@ -762,8 +762,8 @@ and needs no other file. The register nearest the mean at one corner can be
 far from it at the other (on fab_clk, the register chosen at SS arrives 9.5 ps
 off the mean at FF), so each corner has its own view.
 
-In the views of release 1.3 each interface's budgets count from a register of
-the unit behind that interface instead, chosen from the netlist alone, so that
+Since release 1.3, each interface's budgets in the views count from a
+register of the unit behind that interface instead, chosen from the netlist alone, so that
 a rebuild of the same RTL or an ECO that keeps the register keeps the
 reference. The register is the first by name of the unit's registers that the
 interface's anchor input reaches through logic. A scan chain counts from the
@@ -810,7 +810,8 @@ specification's budgets by a few picoseconds (tens on a scan output). Read on
 the block of release 1.2, the rewritten views of func at SS and FF and of
 shift at FF gave every port the same setup and hold slack as the constraints,
 within 0.0002 ps. That comparison was made before registers without a clock
-were left out, and it has not been repeated on the block of release 1.3. ``flow/sdc_view.tcl``
+were left out, and it has not been repeated on the blocks of releases 1.3 and 1.4.
+``flow/sdc_view.tcl``
 writes them, and lists the registers chosen and the moves beside each view.
 
 Read with ``ocb.v``, the Liberty files of its corner and the SPEF, each view

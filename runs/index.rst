@@ -278,10 +278,19 @@ typical-only views are estimates.
      - 0
      - 0
      - 134,621 cells, 17,060 µm² of cells
+   * - Release 1.4, new freeze at 76efd23, whole flow
+     - final database, views, sign-off with ``--record`` (SIGNOFF PASS)
+       and ``--release`` at c2f0e42: SIGNOFF PASS (runs/release-1.4.rst)
+     - +23.6 at SS (sign-off; -5.9 before the ECO stage)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0
+     - 135,260 cells, 17,102 µm² of cells
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2 and Release 1.3. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2, Release 1.3 and Release 1.4. Routed figures come from the flow's own extraction.

@@ -223,10 +223,19 @@ document does not say whether a write that straddles the rollback empties the
 set ("when the link delivers a write at or after R"). No test was written, so
 the mutant remains a survivor until the Interface document settles that case.
 
+Release 1.4
+-----------
+
+The mutant check of the ``--record`` run on the block of release 1.4
+(runs/release-1.4.rst) kept four survivors: 1, 25 and 30 of all modules
+(``hold_staging_reset``, ``checkpoint_watermark_reset``,
+``hold_local_reset``) and 104 of control logic (``queue_chain_pick``).
+``make mutant-proofs`` proved all five proofs on that RTL, each with its
+check failing on a copy that is not equivalent. The ``read_first`` mutant
+was not drawn.
+
 Not run
 -------
 
-The full ``signoff run`` with its mutant check was not run, so the count of
-survivors after these changes is not measured. Gate-level simulation of the
-longer ``+test=epochs`` was not run either. The proofs cover the unit as
+Gate-level simulation of the longer ``+test=epochs`` was not run. The proofs cover the unit as
 configured in ``ocb`` (8 queues) and start both copies from zeros.

@@ -9,36 +9,42 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![floorplan of release 1.3: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
+![floorplan of release 1.4: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
 
 The routed wires are in `runs/route.png` and the clock trees by region in
-`runs/clock.png`, all three drawn from the block of release 1.3
+`runs/clock.png`, all three drawn from the block of release 1.4
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Status: release 1.3 is signed off.** `make signoff NUM_CORES=12
+**Status: release 1.4 is signed off.** `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--release` on the build of the new RTL freeze, its checkout
-at aed2f22, ended in SIGNOFF PASS (30 passed; not applicable: lock, frozen,
+at c2f0e42, ended in SIGNOFF PASS (30 passed; not applicable: lock, frozen,
 antenna, levels), and the project's own checks passed on the same database
-(0 of 8 failed). The flow's stages were built from a clean clone of the
-freeze, with the ECO stage run again after one mend of its script. A second
-build, one `make signoff NUM_CORES=12` from a clean clone of 6a51146, also
-ended in SIGNOFF PASS with 0 of 8 own checks failed, and gave the same
-netlist and views (runs/release-1.3.rst). One listed miss of the new freeze's own floorplan
-check stands in `signoff/pending`, the starting utilization of 53.5% in the
-frozen outline, and at one packet in two of one beat the full buffer's
-release rate stays just under the Specification's figure (below).
+(0 of 8 failed). The flow's stages were built by one `make signoff
+NUM_CORES=12` from a clean clone of the freeze, stopped after its views so
+that they could be committed, and a `--record` run on the same build also
+ended in SIGNOFF PASS (runs/release-1.4.rst). One listed miss of the
+project's own floorplan check stands in `signoff/pending`, the starting
+utilization of 53.5% in the frozen outline (below).
 
-Release 1.3 changes the rules for dropped sets and for packets and writes
-that wait while 128 or more commits pass (Design review, Review of release
-1.2), and mends five faults found on its first RTL (Design review, Findings
-on release 1.3). It was first made as an ECO on the database of release
-1.2. After four attempts that block still missed setup at SS by 2.6 ps at 4
-endpoints and the slew limit at 7 pins (runs/functional_eco.rst,
-runs/release-1.3-eco.rst). The mends then changed the queue manager, the
-release unit, the replay log's rollback and ingress again, so
-release 1.3 was made instead as a new RTL freeze through the whole flow, in
-the outline and to the targets of release 1.2. The ECO's stages
-(`flow/epochs*.mk`, `flow/epochs_*.tcl`, `scripts/eco_cones.py`, `eco/`,
+Release 1.4 lets a two-beat release read go ahead of staged hold bank
+writes when no read is in flight, the free bitmap offers no block, and the
+queue manager holds a spare grant with every queue head cached
+(Specification, Access budgets), so that with the buffer full and one
+packet in two of one beat release settles within 1% of the Specification's
+0.75 beat per core cycle on every seed of `make check-rate-seeds` (Design
+review, F4). It is a new RTL freeze through the whole flow, in the outline,
+pin plan, macro places, grid and trunk of releases 1.2 and 1.3
+(runs/release-1.4.rst).
+
+Release 1.3, signed off by `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` at aed2f22, is recorded in runs/release-1.3.rst,
+and its text views stay in `views/release-1.3/`. It changed the rules for
+dropped sets and for packets and writes that wait while 128 or more commits
+pass, and mended five faults of its first RTL (Design review, Review of
+release 1.2 and Findings on release 1.3). It was first tried as an ECO on
+the database of release 1.2 (runs/functional_eco.rst,
+runs/release-1.3-eco.rst). That ECO's stages (`flow/epochs*.mk`,
+`flow/epochs_*.tcl`, `scripts/eco_cones.py`, `eco/`,
 `signoff/ocb_epochs.toml`) stay in the tree outside the build and CI. They
 run at commit 0ad7f26, where `rtl/` is release 1.2 and `make signoff` builds
 and signs off that ECO.
@@ -48,17 +54,17 @@ f32c47e (SIGNOFF PASS, 30 passed), is recorded in runs/release-1.2.rst and
 runs/clean_rebuild_1.2.rst, and its text views stay in `views/release-1.2/`.
 Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
 
-RTL freeze of release 1.3: commit 713c8ee, in the outline fixed at the
+RTL freeze of release 1.4: commit 76efd23, in the outline fixed at the
 first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
 147.96 µm (43,792 µm²). An RTL change after freeze needs a reason from a
 report, a review or a failing test.
 
 ## Targets
 
-Figures are from the block of release 1.3: the release run `signoff run
--j 12 --release signoff/ocb.toml` of `make signoff` on the build of the new
-freeze, whose figures equal those of the earlier `--record` run
-(runs/release-1.3.rst), and the own checks of the same `make signoff`.
+Figures are from the block of release 1.4: the `--record` run `signoff run
+-j 12 --record signoff/ocb.toml` on the build of the new freeze and the own
+checks beside it (runs/release-1.4.rst).
+The release run on the same build gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -66,50 +72,48 @@ freeze, whose figures equal those of the earlier `--record` run
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle, buffer full, one packet in eight of one beat | 100% | 99.9% | sign-off bench, `+test=full_buffer` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack, routed, both modes | 0 | func: +17.9 ps at SS, +141.0 ps at TT, +202.2 ps at FF; shift: +320.3 ps at SS; TNS 0 | signoff slack |
-| Hold slack, routed, both modes | 0 | +10.0 ps at FF (`ob_queue[3]` to an ingress capture register), +19.5 ps at TT, +27.9 ps at SS, the same in each mode; TNS 0 | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 332.3 ps, fab_clk 308.7 ps, io_clk 266.5 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 41.5 / 35.5 ps, io_clk 53.1 / 34.4 ps, fab_clk 10.8 / 15.1 ps | `make check-clock-report` |
+| Setup slack, routed, both modes | 0 | func: +23.6 ps at SS, +142.3 ps at TT, +200.1 ps at FF; shift: +339.2 ps at SS; TNS 0 | signoff slack |
+| Hold slack, routed, both modes | 0 | +6.0 ps at FF (a hold bank's staging register to its macro's write data), +16.3 ps at TT, +29.3 ps at SS, the same in each mode; TNS 0 | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 333.8 ps, fab_clk 305.4 ps, io_clk 237.7 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 50.3 / 40.3 ps, io_clk 30.9 / 20.7 ps, fab_clk 8.9 / 11.6 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
-| core_clk flops behind a regional gate | 90% | 95.5% (11,416 of 11,950) | `make check-gated-share` |
-| SLVT share of cells | 28% | 17.5% (23,509 of 134,621) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 58.0 ps worst clock pin | signoff clocks |
-| Static IR drop per rail | 3% | VDD 1.64%, VSS 1.90% at 138.4 mW (estimate: SRAM power from the specification's figures) | signoff ir |
+| core_clk flops behind a regional gate | 90% | 95.5% (11,417 of 11,951) | `make check-gated-share` |
+| SLVT share of cells | 28% | 17.3% (23,438 of 135,260) | `make check-slvt-share` |
+| Clock slew at TT | 60 ps | 52.5 ps worst clock pin | signoff clocks |
+| Static IR drop per rail | 3% | VDD 1.69%, VSS 1.97% at 137.8 mW (estimate: SRAM power from the specification's figures) | signoff ir |
 | Starting utilization in the frozen outline | 52% | 53.5%, open (`signoff/pending`) | `make check-floorplan` |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
-| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 31 nets | `make check-trunk-spacing` |
+| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 33 nets | `make check-trunk-spacing` |
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 0.96 ps at SS and 0.90 ps at FF | `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 1.21 ps of 579.7 ps at SS and 1.05 ps of 350.4 ps at FF (`ob_credit`) | `make check-model` |
 | Mutants and coverage | the specification's | pass | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of release 1.3 (LEF, Liberty at SS and FF, SDC of
+The hand-off text views of release 1.4 (LEF, Liberty at SS and FF, SDC of
 both modes at each corner) are committed in `views/` by `make
 views-release`, and sign-off compares them with those just built
 (`[[rebuilt]]`). Each interface's port budgets count from a register of its
-own unit (Integration notes). The views of release 1.2 stay in
-`views/release-1.2/`. In the mutant check four mutants survive, the same
-four as on release 1.2, and `make mutant-proofs` proves each equivalent at
-its unit's ports on the RTL of the new freeze (runs/mutant_proofs.rst): the
-reset value of `ocb_hold_bank`'s staging flag, the missing reset of
-`ocb_checkpoint`'s watermark flags, the chained refill pick in
-`ocb_queue_mgr`, and the grant term of its `active` output. A fifth, in the
-ingress term that keeps bank writes off the release's read cycles, is
-caught by `+test=workload`. The bench also runs at `NUM_QUEUES` 24
-(`make check-bench-queues`, in CI).
+own unit (Integration notes). The views of releases 1.2 and 1.3 stay in
+`views/release-1.2/` and `views/release-1.3/`. In the mutant check of the
+`--record` run four mutants survive, and `make mutant-proofs` proves each
+equivalent at its unit's ports (runs/mutant_proofs.rst): the reset value of
+`ocb_hold_bank`'s staging flag, its local reset copy, the missing reset of
+`ocb_checkpoint`'s watermark flags, and the chained refill pick in
+`ocb_queue_mgr`. Another mutant, which turns off the two-beat read
+priority, survives the sign-off bench when it is drawn and is caught by
+`make check-rate-seeds`, outside sign-off. The bench also runs at
+`NUM_QUEUES` 24 (`make check-bench-queues`) and over seeds 1 to 10 at 8 and
+24 (`make check-rate-seeds`), both in CI.
 
-What stays open on release 1.3:
+What stays open on release 1.4:
 
-- At one packet in two of one beat, with the buffer full, release settles
-  just under the Specification's 0.75 beat per core cycle: 0.746 at 8
-  queues and 0.743 at 24 with the bench's seed, against its bar of 0.7425
-  (99%), and over seeds 1 to 10 0.742 to 0.748 at 8 and 0.739 to 0.746 at
-  24, so five of the twenty runs miss the bar (runs/release-1.3.rst). A
-  read that lands while the outbound FIFO is full is made again, and
-  stores of a block offered the cycle before stage their bank writes on
-  read cycles. Mending either changes the RTL and needs a new layout.
+- Outside the stated mix of at most one packet in eight of one beat, at one
+  packet in three the full buffer releases 0.785 to 0.792 beat per core
+  cycle against 0.8 (`+test=full_rate +short=3`, seeds 1 to 10 at 8
+  queues, 9 of 10 under the bench's 99% bar). One in four gives 0.793 to
+  0.797 and passes. The cause has not been traced (Design review, F4).
 - Writes waiting inside the inbound FIFO are decided only at its core end
   (Design review, E6). If the log stays full while `rp_` stalls for 128
   commits or more, such a write can be decided too late.
@@ -120,9 +124,13 @@ What stays open on release 1.3:
   `signoff/ocb_trial.toml` were not run on their layouts, which build at
   commit 0ad7f26 (rows in `signoff/pending`).
 - The starting utilization of 53.5% in the outline frozen at the first
-  freeze, against 52% within a point. The flow derives 300.186 by 150.120
-  µm for 52% from this netlist. The outline was kept, as the change asked,
-  and the block meets timing and routes in it.
+  freeze, against 52% within a point (`signoff/pending`). For 52% this
+  netlist needs 45,028 µm² of core against the frozen 43,792. The outline
+  was kept, as the change asked, and the block meets timing and routes in
+  it.
+- Hold at FF has 6.0 ps of margin on the worst path, from a hold bank's
+  staging register to its macro's write data, after the 10 ps hold
+  uncertainty.
 
 What stays open on release 1.2:
 
