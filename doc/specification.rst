@@ -298,9 +298,9 @@ cycle, and the hold banks keep up with it only because two-beat reads go ahead
 of staged writes as described above. The block then comes within 1% of it. For
 p below 0.4 the bound is the io_clk rate, which the block keeps within 1% up to
 one packet in four of one beat. At one in three it stays up to 2% below, for a
-cause not yet traced (Design review, F4). A stream of doorbells alone moves 0.5 beat a cycle. The hold bank
-that takes all one-beat packets in the worst case carries the same load as the
-descriptor macro, and the limit is the same.
+cause not yet traced (Design review, F4). A stream of doorbells alone moves
+0.5 beat a cycle. The hold bank that takes all one-beat packets in the worst
+case carries the same load as the descriptor macro, and the limit is the same.
 
 A single queue can be granted every second cycle, one block at a time. It moves
 one beat a cycle with 64-byte writes and 0.5 beat a cycle with one-beat packets
