@@ -514,7 +514,7 @@ module ocb #(
   // outbound crossing and device port
   ocb_async_fifo #(
     .WIDTH(305),
-    .DEPTH(8)
+    .DEPTH(16)
   ) u_outbound_fifo (
     .wr_clk     (release_clk),
     .wr_sync_clk(core_clk),

@@ -59,9 +59,9 @@ reason = "bits 27:16 of a ck_ request carry no field and are ignored"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo.wr_gray", "*fifo.rd_gray", "*fifo.wr_binary[3]", "*fifo.rd_binary[3]"]
+from = ["*fifo.wr_gray", "*fifo.rd_gray", "*outbound_fifo.wr_binary[4]", "*outbound_fifo.rd_binary[4]", "*inbound_fifo.wr_binary[3]", "*inbound_fifo.rd_binary[3]"]
 stages = 3
-reason = "Gray pointers of the outbound and inbound asynchronous FIFOs, each into a three-stage ocb_sync. The top Gray bit equals bit 3 of the binary pointer, and synthesis keeps one register for both."
+reason = "Gray pointers of the outbound and inbound asynchronous FIFOs, each into a three-stage ocb_sync. The top Gray bit equals the top bit of the binary pointer (bit 4 in the 16-entry outbound FIFO, bit 3 in the 8-entry inbound one), and synthesis keeps one register for both."
 
 [[crossing]]
 scheme = "qualified"
