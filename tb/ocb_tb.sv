@@ -799,6 +799,7 @@ module ocb_tb;
   int ob_stream_mix = 0;
   int ob_stream_queue = -1;
   int ob_stream_short = 8;
+  int ib_stream_min_beats = 1;
   int ib_stream_max_beats = 8;
   bit [7:0] exec_epoch = '0;
   int stream_count = 0;
@@ -846,7 +847,7 @@ module ocb_tb;
   task automatic ib_stream();
     forever begin
       if (ib_stream_on && ib_pending.size() < 2)
-        send_inbound(exec_epoch, random_range(1, ib_stream_max_beats));
+        send_inbound(exec_epoch, random_range(ib_stream_min_beats, ib_stream_max_beats));
       else
         @(posedge io_clk);
     end
@@ -2672,6 +2673,17 @@ module ocb_tb;
     if (io_rst_n && dv_valid === 1'b1 && dv_ready === 1'b1 && $realtime >= window_start && $realtime < window_end)
       window_beats++;
 
+  // ib_ beats and offers in the same window
+  longint window_inbound_beats = 0;
+  longint window_inbound_offers = 0;
+
+  always @(posedge io_clk)
+    if (io_rst_n && ib_valid === 1'b1 && $realtime >= window_start && $realtime < window_end) begin
+      window_inbound_offers++;
+      if (ib_ready === 1'b1)
+        window_inbound_beats++;
+    end
+
   // Round-robin between backlogged queues. A queue counts as backlogged while the model holds at
   // least three committed blocks of it that are older than the last ten packets taken, which may
   // still wait in the receive buffer or in their append.
@@ -2848,13 +2860,19 @@ module ocb_tb;
     drain();
   endtask
 
-  // committed writes at full rate into a full buffer, one packet in short of one beat
-  task automatic full_rate(int short, int queue_choice);
+  // Committed writes at full rate, one packet in short of one beat. Each window after the first
+  // starts from an empty buffer and a random idle gap, which moves it against the io_clk phase.
+  task automatic full_rate(int short, int queue_choice, int window_offset = 4300, int window_length = 3000,
+                           int windows = 1);
     realtime start;
     real per_io;
     real per_core;
+    real lowest_io;
+    real lowest_core;
     real expected;
     real threshold;
+    int below;
+    string queues;
     start_up();
     establish(8'h61);
     exec_epoch = 8'h61;
@@ -2862,27 +2880,59 @@ module ocb_tb;
     ob_stream_mix = 3;
     ob_stream_short = short;
     ob_stream_queue = queue_choice;
-    start = $realtime;
-    window_start = start + 4300.0 * core_period;
-    window_end = window_start + 3000.0 * core_period;
-    window_beats = 0;
-    ob_stream_on = 1'b1;
-    while ($realtime < window_end + 2.0)
-      @(posedge core_clk);
-    ob_stream_on = 1'b0;
-    per_io = real'(window_beats) * io_period / (window_end - window_start);
-    per_core = real'(window_beats) * core_period / (window_end - window_start);
+    queues = queue_choice == -2 ? "rotating" : "random";
 
     // a 1% allowance covers the beats that the FIFO and the device port hold at the window's edges
     expected = 1.0 - 0.5 / real'(short) < 0.8 ? 1.0 - 0.5 / real'(short) : 0.8;
     threshold = 0.99 * expected;
-    $display("full_rate: one packet in %0d of one beat, %0s queues: %0d beats, %0.3f per io_clk cycle, %0.3f per core cycle",
-             short, queue_choice == -2 ? "rotating" : "random", window_beats, per_io, per_core);
-    if (short == 8)
+    lowest_io = 1.0e9;
+    lowest_core = 1.0e9;
+    below = 0;
+
+    for (int w = 0; w < windows; w++) begin
+      if (w > 0) begin
+        drain();
+        cycles(random_range(1, 10));
+      end
+
+      start = $realtime;
+      window_start = start + real'(window_offset) * core_period;
+      window_end = window_start + real'(window_length) * core_period;
+      window_beats = 0;
+      ob_stream_on = 1'b1;
+      while ($realtime < window_end + 2.0)
+        @(posedge core_clk);
+      ob_stream_on = 1'b0;
+      per_io = real'(window_beats) * io_period / (window_end - window_start);
+      per_core = real'(window_beats) * core_period / (window_end - window_start);
+      if (per_io < lowest_io)
+        lowest_io = per_io;
+      if (per_core < lowest_core)
+        lowest_core = per_core;
+      if (per_core < threshold)
+        below++;
+
+      if (windows == 1)
+        $display("full_rate: one packet in %0d of one beat, %0s queues: %0d beats, %0.3f per io_clk cycle, %0.3f per core cycle",
+                 short, queues, window_beats, per_io, per_core);
+      else
+        $display("full_rate: window %0d of %0d, cycles %0d to %0d, one packet in %0d of one beat, %0s queues: %0d beats, %0.3f per io_clk cycle, %0.3f per core cycle",
+                 w + 1, windows, window_offset, window_offset + window_length, short, queues, window_beats, per_io,
+                 per_core);
+    end
+
+    if (windows == 1 && short == 8)
       $display("FIGURE full_release_pct %0d", int'($floor(100.0 * per_io + 1.0e-6)));
-    if (per_core < threshold)
+    if (windows > 1)
+      $display("full_rate: lowest of %0d windows %0.3f per io_clk cycle, %0.3f per core cycle, %0d below %0.4f",
+               windows, lowest_io, lowest_core, below, threshold);
+    if (windows == 1 && below > 0)
       fail($sformatf("full_rate: %0.3f beats per core cycle (%0.3f per io_clk cycle) with the buffer full and one packet in %0d of one beat, below %0.4f (%0.2f and a 1%% allowance)",
                      per_core, per_io, short, threshold, expected));
+    if (windows > 1 && below > 0)
+      fail($sformatf("full_rate: %0d of %0d windows below %0.4f beats per core cycle (%0.2f and a 1%% allowance) with one packet in %0d of one beat, cycles %0d to %0d, the lowest %0.3f (%0.3f per io_clk cycle)",
+                     below, windows, threshold, expected, short, window_offset, window_offset + window_length,
+                     lowest_core, lowest_io));
     ob_stream_queue = -1;
     ob_stream_mix = 0;
     drain();
@@ -2926,6 +2976,67 @@ module ocb_tb;
       full_order(-3);
   endtask
 
+  // dv_ at the io_clk rate
+  task automatic test_io_rate();
+    int windows = 16;
+    void'($value$plusargs("windows=%d", windows));
+    $display("io_rate: buffer full, dv_ beats from cycle 7800 to 15800 of the stream");
+    full_rate(3, -1, 7800, 8000);
+
+    // a fill window falls short only rarely, so each run takes several
+    $display("io_rate: buffer filling, dv_ beats from cycle 300 to 1800 of the stream, %0d windows", windows);
+    full_rate(8, -1, 300, 1500, windows);
+  endtask
+
+  // back-to-back inbound writes
+  task automatic test_inbound_rate();
+    bit [7:0] committed;
+    int write_beats = 2;
+    int commit_interval = 100;
+    int window_cycles = 4000;
+    real per_io;
+    void'($value$plusargs("inbound_beats=%d", write_beats));
+    start_up();
+    committed = 8'h81;
+    establish(committed);
+    exec_epoch = committed + 8'd1;
+    ib_gap_percent = 0;
+    ib_stream_min_beats = write_beats;
+    ib_stream_max_beats = write_beats;
+
+    // The window starts at a core_clk edge, where the bench's io_clk phases never put an io_clk
+    // edge, so it holds exactly window_cycles of them. Commits at a steady pace keep the log trimmed.
+    window_start = $realtime + 500.0 * io_period;
+    window_end = window_start + real'(window_cycles) * io_period;
+    window_inbound_beats = 0;
+    window_inbound_offers = 0;
+    ib_stream_on = 1'b1;
+    while ($realtime < window_end + 2.0) begin
+      cycles(commit_interval);
+      committed = exec_epoch;
+      exec_epoch = exec_epoch + 8'd1;
+      commit(committed);
+    end
+
+    // the last open epoch is rolled back, so its writes come back on rp_ as proof that they were logged
+    cycles(commit_interval / 2);
+    ib_stream_on = 1'b0;
+    wait_ib_idle();
+    rollback(committed, exec_epoch + 8'd1);
+    wait_ck_idle();
+
+    per_io = real'(window_inbound_beats) / real'(window_cycles);
+    $display("inbound_rate: %0d-beat writes, a commit every %0d core cycles: %0d beats in %0d io_clk cycles, %0.3f per io_clk cycle, ib_valid high in %0d",
+             write_beats, commit_interval, window_inbound_beats, window_cycles, per_io, window_inbound_offers);
+    if (window_inbound_offers < window_cycles)
+      fail($sformatf("inbound_rate: ib_valid high in only %0d of %0d io_clk cycles", window_inbound_offers, window_cycles));
+    if (per_io < 0.99)
+      fail($sformatf("inbound_rate: %0.3f ib_ beats per io_clk cycle with back-to-back %0d-beat writes, below 0.99 (1.0 and a 1%% allowance)",
+                     per_io, write_beats));
+    ib_stream_min_beats = 1;
+    ib_stream_max_beats = 8;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2960,6 +3071,8 @@ module ocb_tb;
         else
           full_rate(short, -1);
       end
+      "io_rate": test_io_rate();
+      "inbound_rate": test_inbound_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
