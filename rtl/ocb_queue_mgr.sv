@@ -106,6 +106,13 @@ module ocb_queue_mgr #(
   logic [NUM_QUEUES-1:0] last_pick;
   logic [NUM_QUEUES-1:0] pointer;
   logic [NUM_QUEUES-1:0] request;
+  logic [NUM_QUEUES-1:0] waiting;
+  logic [NUM_QUEUES-1:0] passed;
+  logic [NUM_QUEUES-1:0] passed_next;
+  logic [NUM_QUEUES-1:0] passed_first;
+  logic [NUM_QUEUES-1:0] after_pointer;
+  logic [NUM_QUEUES-1:0] reach;
+  logic [NUM_QUEUES-1:0] skipped;
   logic [NUM_QUEUES-1:0] winner;
   logic [NUM_QUEUES-1:0] pick;
   logic                  room;
@@ -209,8 +216,17 @@ module ocb_queue_mgr #(
   end
 
   // pick
+  // A queue that the pointer has passed while its head was missing bounds the
+  // next picks: only queues up to it in the rotation may be granted until it is
+  // granted itself, so that it is passed over in one round at most.
+  assign after_pointer = ~(pointer | (pointer - 1'b1));
+  assign passed_first = round_robin(passed, pointer);
+  assign reach = passed == '0 ? '1
+              : (passed_first & after_pointer) != '0 ? after_pointer & (passed_first | (passed_first - 1'b1))
+              : after_pointer | passed_first | (passed_first - 1'b1);
+
   // a queue granted in the last cycle has a stale eligible bit, so it waits one cycle
-  assign request = eligible & ~last_pick;
+  assign request = eligible & ~last_pick & reach;
   assign winner = round_robin(request, pointer);
   // a pick needs only a free spare entry, so it does not wait for the release unit's take
   assign room = !spare_valid;
@@ -227,6 +243,24 @@ module ocb_queue_mgr #(
       end
     end
   end
+
+  // queues passed over while waiting for their head
+  // A queue that is paused, at an epoch boundary or empty drops its mark, so
+  // that the bound never waits for a queue that cannot become eligible.
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      waiting[q] = pick_enable && !empty[q] && !at_boundary[q] && !pause_mask[q];
+    end
+  end
+
+  always_comb begin
+    skipped = '0;
+    if (pick != '0) begin
+      skipped = (pick & after_pointer) != '0 ? after_pointer & (pick - 1'b1) : after_pointer | (pick - 1'b1);
+    end
+  end
+
+  assign passed_next = waiting & ~pick & (passed | (skipped & ~eligible));
 
   // prefetch of the granted queue's new successor
   // with no cached successor, the successor may be landing from the macro in this very cycle
@@ -407,12 +441,14 @@ module ocb_queue_mgr #(
     if (local_rst) begin
       eligible <= '0;
       last_pick <= '0;
+      passed <= '0;
       pointer <= '0;
       refill_pointer <= '0;
     end
     else begin
       eligible <= eligible_next;
       last_pick <= pick;
+      passed <= passed_next;
       if (pick != '0) begin
         pointer <= pick;
       end
