@@ -168,6 +168,14 @@ foreach {left right} [list $bank0_low $bank0_high $bank1_low $bank1_high $log_lo
   create_blockage -region [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1] \
     -max_density [expr {int($channel_density * 100)}]
 }
+# The west zone above the band's middle is as far from the core_clk gates
+# as from the band crossings, so logic is kept out of it, apart from the
+# fabric stage. Release logic that spread there put the latest leaves of the
+# release region's north tree 30 ps behind the others.
+lassign [box_of $bank0_low] - - - row_y1
+create_blockage -region [list [expr {$core_x0 + $fabric_zone_min}] [expr {($band_y0 + $band_y1) / 2.0}] $west_zone_x1 $row_y1] \
+  -max_density [expr {int($west_zone_density * 100)}]
+
 # gaps between macro backs hold no useful row
 foreach {left right} [list $bank0_high $bank1_low $bank1_high $descriptor $log_high $header] {
   lassign [box_of $left] - y0 x0 y1

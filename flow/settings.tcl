@@ -23,6 +23,7 @@ set macro_halo 1.0
 set channel_width 15.0
 set column_half_width 4.0
 set channel_density 0.6
+set west_zone_density 0.1
 set fabric_zone_min 5.0
 
 # pins
