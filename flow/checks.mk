@@ -224,26 +224,32 @@ check-bench-queues-selftest:
 	fi
 	grep '^FAIL test=workload: BENCH FAIL .*dv_' $(SELFTEST)/bench_queues.out
 
-# the full buffer over seeds
+# the release and inbound rates over seeds
 # Sign-off runs +test=full_buffer with the bench's default seed alone. This
-# runs it with seeds RATE_SEEDS at NUM_QUEUES 8 and 24 on the generated copies
-# of scripts/bench_queues: the pause with the buffer full, the settled rates at
-# one packet in eight and in two of one beat, each within 1% of the
-# Specification's figure, and the round-robin order among backlogged queues.
+# runs it, +test=io_rate and +test=inbound_rate with seeds RATE_SEEDS at
+# NUM_QUEUES 8 and 24 on the generated copies of scripts/bench_queues: the
+# pause with the buffer full, the settled rates at one packet in eight and in
+# two of one beat, the io_clk rate at one packet in three with the buffer full
+# and at one in eight in 16 windows while it fills, the round-robin order
+# among backlogged queues, and ib_ taken at the io_clk rate.
 RATE_SEEDS ?= 1 10
 RATE_SEEDS_DIR ?= $(BUILD)/rate_seeds
+RATE_TESTS = full_buffer io_rate inbound_rate
 
 .PHONY: check-rate-seeds check-rate-seeds-selftest
 check-rate-seeds:
 	@failed=0; \
 	for queues in 8 24; do \
 	  scripts/bench_queues --queues $$queues --work $(RATE_SEEDS_DIR)/$$queues --jobs $(NUM_CORES) \
-	    --test full_buffer --seeds $(RATE_SEEDS) || failed=1; \
+	    $(addprefix --test ,$(RATE_TESTS)) --seeds $(RATE_SEEDS) || failed=1; \
 	done; \
 	test $$failed -eq 0
 
-# a copy whose two-beat reads never go ahead of staged hold bank writes, which
-# misses the one-in-two rate at seeds 5 and 7 at 8 queues
+# Damaged copies, each of which must fail: at 8 queues two-beat reads never
+# ahead of staged hold bank writes, an outbound FIFO of 8 entries (one in
+# three with the buffer full on every seed, and windows of one in eight
+# while it fills), and an inbound port whose ready returns only once it is
+# empty; at 24 queues an arbiter that may pass over a waiting queue again.
 check-rate-seeds-selftest:
 	@mkdir -p $(SELFTEST)
 	if scripts/bench_queues --queues 8 --work $(SELFTEST)/rate_seeds --jobs $(NUM_CORES) --test full_buffer --seeds $(RATE_SEEDS) \
@@ -251,6 +257,22 @@ check-rate-seeds-selftest:
 	  echo "the full buffer over seeds passed a copy without the two-beat read priority"; exit 1; \
 	fi
 	grep '^FAIL test=full_buffer,seed=[0-9]*: BENCH FAIL .*full_rate: .* one packet in 2 of one beat' $(SELFTEST)/rate_seeds.out
+	if scripts/bench_queues --queues 8 --work $(SELFTEST)/rate_fifo --jobs $(NUM_CORES) --test io_rate --seeds $(RATE_SEEDS) \
+		--damage rtl/ocb.sv tests/cases/outbound_fifo_depth8.sed > $(SELFTEST)/rate_fifo.out; then \
+	  echo "the io_clk rate over seeds passed a copy with an outbound FIFO of 8 entries"; exit 1; \
+	fi
+	grep '^FAIL test=io_rate,seed=[0-9]*: BENCH FAIL .*full_rate: .* one packet in 3 of one beat' $(SELFTEST)/rate_fifo.out
+	grep -l 'BENCH FAIL .*windows below .* one packet in 8 of one beat, cycles 300 to 1800' $(SELFTEST)/rate_fifo/run.*.log
+	if scripts/bench_queues --queues 8 --work $(SELFTEST)/rate_inbound --jobs $(NUM_CORES) --test inbound_rate --seeds 1 2 \
+		--damage rtl/ocb_inbound_port.sv tests/cases/inbound_ready_late.sed > $(SELFTEST)/rate_inbound.out; then \
+	  echo "the inbound rate passed a copy whose ready waits for an empty port"; exit 1; \
+	fi
+	grep '^FAIL test=inbound_rate,seed=[0-9]*: BENCH FAIL .*inbound_rate' $(SELFTEST)/rate_inbound.out
+	if scripts/bench_queues --queues 24 --work $(SELFTEST)/rate_order --jobs $(NUM_CORES) --test full_buffer --seeds $(RATE_SEEDS) \
+		--damage rtl/ocb_queue_mgr.sv tests/cases/queue_pick_reach_off.sed > $(SELFTEST)/rate_order.out; then \
+	  echo "the full buffer over seeds passed a copy whose arbiter may pass over a waiting queue again"; exit 1; \
+	fi
+	grep '^FAIL test=full_buffer,seed=[0-9]*: BENCH FAIL .*full_order: ' $(SELFTEST)/rate_order.out
 
 # replay log at a commit's edge
 # The unit is driven at its own ports, because the block's inbound FIFO keeps

@@ -12,8 +12,8 @@ ci:
 	}; \
 	step "sources and testbench" signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff; \
 	step "testbench at NUM_QUEUES 24" $(MAKE) --no-print-directory check-bench-queues BENCH_QUEUES=24; \
-	step "full buffer over seeds at NUM_QUEUES 8 and 24" $(MAKE) --no-print-directory check-rate-seeds; \
-	step "full buffer over seeds, self-test" $(MAKE) --no-print-directory check-rate-seeds-selftest; \
+	step "release and inbound rates over seeds at NUM_QUEUES 8 and 24" $(MAKE) --no-print-directory check-rate-seeds; \
+	step "release and inbound rates over seeds, self-test" $(MAKE) --no-print-directory check-rate-seeds-selftest; \
 	step "replay log at a commit's edge" $(MAKE) --no-print-directory check-log-commit-edge; \
 	step "replay log at a commit's edge, self-test" $(MAKE) --no-print-directory check-log-commit-edge-selftest; \
 	step "placement and floorplan targets" $(MAKE) --no-print-directory ci-place; \

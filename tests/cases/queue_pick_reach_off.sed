@@ -1,0 +1,1 @@
+s/^  assign request = eligible \& ~last_pick \& reach;$/  assign request = eligible \& ~last_pick;/
