@@ -581,10 +581,7 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        4,300, at least 99% of the stated rate), and ``make
        check-rate-seeds`` with seeds 1 to 10 at 8 and 24 queues: one packet
        in two of one beat gives 0.748 to 0.758 at 8 queues and 0.755 to
-       0.761 at 24, and one in eight 0.797 to 0.800. Outside the stated
-       mix, ``+test=full_rate`` at 8 queues over the same seeds gives 0.793
-       to 0.797 with ``+short=4`` and 0.785 to 0.792 with ``+short=3``,
-       where 9 of the 10 runs miss the 99% bar of 0.792.
+       0.761 at 24, and one in eight 0.797 to 0.800
    * - F5
      - Committed writes of one or two beats to random queues with the
        buffer full. A queue that holds 71 to 79 committed blocks is passed
@@ -599,3 +596,53 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
      - ``+test=full_buffer`` (at most two blocks of one queue between two
        of a backlogged queue, queues random and in turn, and at 24 queues
        eight random queues)
+
+Findings on release 1.4
+-----------------------
+
+The faults below were found on the RTL of release 1.4. The fix of G1 changes
+the plan's outbound FIFO of 8 entries, and G2 appeared once G1 was mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Committed writes at full rate to random queues, ``dv_ready`` high.
+       With the buffer full and one packet in three of one beat, release
+       gives 0.984 to 0.989 beat per io_clk cycle over 8,000 cycles, at 8
+       and 24 queues. With one packet in eight, 7 of 320 windows of 1,500
+       cycles while the buffer fills give 0.988 to 0.989. An entry of the
+       outbound FIFO is seen free at the core end up to 9.0 ns after it was
+       written, 7.2 beats at the io_clk rate. With 8 entries the release
+       finds the FIFO full, drops the read that lands in that cycle and
+       reads it again, and the device port runs dry.
+     - medium
+     - The outbound FIFO has 16 entries (Specification, Clocks and
+       resets). Two-stage pointer synchronizers with 8 entries shorten the
+       loop by 2.25 ns and gave 0.996 to 1.000 at one in three. They were
+       not taken, because they would rest the crossing on one cycle of
+       resolution time at SS, for which the kit gives no figure.
+     - ``+test=io_rate`` in ``make check-rate-seeds`` (seeds 1 to 10 at 8
+       and 24 queues, 1.000 on every run and window), with a self-test on a
+       copy of 8 entries
+   * - G2
+     - The G1 fix at 24 queues, ``+test=full_buffer`` with seed 5, eight
+       of the queues backlogged with one packet in two of one beat. The
+       descriptor macro is busy in every cycle and every queue waits for
+       its head after each grant. Queue 3 gets its head out of turn and is
+       the only eligible queue while the pointer passes queues 15 to 0
+       twice, so it is granted three times between two grants of queue 21.
+     - medium
+     - A queue that the arbiter passes over while it waits for its head is
+       marked, and until it is granted only the queues up to it in the
+       rotation may be granted (Specification, Eligibility). The mask comes
+       from registers and stands before the arbiter's request.
+     - ``+test=full_buffer`` in ``make check-rate-seeds`` (at most two
+       blocks of one queue between two of a backlogged queue), with a
+       self-test on a copy without the mask at 24 queues

@@ -81,10 +81,10 @@ the outbound FIFO when the reset reaches the io_clk domain, or is written into
 the FIFO before the reset reaches the FIFO's core end. The release unit drops
 the rest of a block that it was writing into the FIFO then, so the first ``dv_``
 beat after the reset is the first beat of a block. Lost blocks count as released
-and are not sent again. At most 12 beats are never sent: three in the device
-port, eight in the FIFO and the second beat that the release unit drops. With
-the first beat of a block that had already left on ``dv_``, the lost blocks hold
-at most 13 beats. The replay log drops the inbound write that it was receiving,
+and are not sent again. At most 20 beats are never sent: three in the device
+port, 16 in the FIFO and the second beat that the release unit drops. With the
+first beat of a block that had already left on ``dv_``, the lost blocks hold at
+most 21 beats. The replay log drops the inbound write that it was receiving,
 rewinds to the end of the last complete write and takes the next beat as the
 first beat of a write. The hold buffer, the queues and the committed epoch are
 kept.

@@ -76,7 +76,8 @@ Units
      - Block read sequencing and outbound FIFO write
      - core_clk, release
    * - ``ocb_async_fifo`` (2)
-     - Gray-pointer FIFO of 8 entries, 305 bits outbound and 307 bits inbound
+     - Gray-pointer FIFO, 16 entries of 305 bits outbound and 8 of 307 bits
+       inbound
      - write and read clocks
    * - ``ocb_device_port``
      - ``dv_`` handshake, holding a whole block before offering it
@@ -296,11 +297,10 @@ buffer is full, intake and release settle at a = r = min(0.8, 1 − p / 2).
 Where 1 − p / 2 is the smaller, that figure needs the descriptor macro in every
 cycle, and the hold banks keep up with it only because two-beat reads go ahead
 of staged writes as described above. The block then comes within 1% of it. For
-p below 0.4 the bound is the io_clk rate, which the block keeps within 1% up to
-one packet in four of one beat. At one in three it stays up to 2% below, for a
-cause not yet traced (Design review, F4). A stream of doorbells alone moves
-0.5 beat a cycle. The hold bank that takes all one-beat packets in the worst
-case carries the same load as the descriptor macro, and the limit is the same.
+p below 0.4 the bound is the io_clk rate, which the block keeps. A stream of
+doorbells alone moves 0.5 beat a cycle. The hold bank that takes all one-beat
+packets in the worst case carries the same load as the descriptor macro, and
+the limit is the same.
 
 A single queue can be granted every second cycle, one block at a time. It moves
 one beat a cycle with 64-byte writes and 0.5 beat a cycle with one-beat packets
@@ -369,10 +369,13 @@ whose successor was lost to a descriptor port conflict is back to one grant
 every second cycle after one slow pick. A read that waits for the port behind
 ingress appends is kept. A queue without a cached head is not eligible, so its
 refill goes ahead of prefetches and chained reads, and a dropped prefetch or
-chained read is issued later as a refill. The arbiter therefore passes over a
-backlogged queue in at most one round. A queue that becomes empty issues no
-refresh read, and a refresh of a row that was written after the read was issued
-is discarded.
+chained read is issued later as a refill. A queue that the arbiter passes over
+while it waits for its head is marked, and until it is granted only the queues
+up to it in the rotation may be granted. A queue that is paused, at an epoch
+boundary or empty loses its mark. The arbiter therefore passes over a
+backlogged queue in at most one round, also while the descriptor macro is busy
+in every cycle. A queue that becomes empty issues no refresh read, and a
+refresh of a row that was written after the read was issued is discarded.
 
 Rollback
 ~~~~~~~~
@@ -482,7 +485,7 @@ Clocks and resets
      - 1.000 ns
      - Chipset PLL, north edge centre
      - 30 ps, 10 ps
-     - about 12,100 flip-flops and 8 macros
+     - about 14,540 flip-flops and 8 macros
    * - io_clk
      - 1.250 ns, asynchronous
      - Root complex, south edge centre
@@ -502,6 +505,16 @@ are held open through their test-enable pins. Timing is checked at SS (0.63 V,
 The clock-domain crossings are the two FIFOs, with three-stage synchronizers on
 their Gray pointers, and each reset carried into the other domain. The fab_clk
 domain has no reset and no crossing.
+
+A FIFO entry is seen free at its write end at most four write-clock and four
+read-clock cycles after it was written (9.0 ns): up to one cycle to the first
+synchronizer edge, three stages, and the edge that acts, on each side. At one
+beat per io_clk cycle that loop holds 7.2 beats. The release writes the two
+beats of a block in consecutive core cycles and loses cycles to bank conflicts,
+so the outbound FIFO has 16 entries, 8.8 more than the loop. With 8 it was
+found full while the device port ran dry. The inbound FIFO is written at most
+once per io_clk cycle, and the log takes a beat in every cycle that shows one,
+so its 8 entries cover the loop.
 
 Reset scheme
 ~~~~~~~~~~~~
@@ -696,7 +709,7 @@ together.
    * - Total
      - about 490
 
-Out of about 12,100 core flip-flops, about 4% are ungated and 96% stand behind
+Out of about 14,540 core flip-flops, about 3% are ungated and 97% stand behind
 a regional gate, against the requirement of at least 90%.
 
 Enable timing
@@ -985,8 +998,8 @@ Area and outline
      -
      - 18,390 µm²
 
-The flip-flop count follows from the units: about 12,100 on core_clk (receive
-buffer 2,512, outbound FIFO 2,448, queue manager 2,950, free bitmap 1,280, log
+The flip-flop count follows from the units: about 14,540 on core_clk (receive
+buffer 2,512, outbound FIFO 4,888, queue manager 2,950, free bitmap 1,280, log
 1,110, hold banks 1,044, and the rest of ingress, configuration, release and
 the ungated registers), about 3,800 on io_clk (inbound FIFO 2,464, device port 965, inbound port 310), and
 1,088 on fab_clk.
@@ -1616,8 +1629,8 @@ clocks:
      - Each
    * - 0 to 9
      - core_clk
-     - about 12,100
-     - about 1,210
+     - about 14,540
+     - about 1,450
    * - 10 to 13
      - io_clk
      - about 3,800
