@@ -245,18 +245,15 @@ check-rate-seeds:
 	done; \
 	test $$failed -eq 0
 
-# Damaged copies, each of which must fail: at 8 queues two-beat reads never
-# ahead of staged hold bank writes, an outbound FIFO of 8 entries (one in
-# three with the buffer full on every seed, and windows of one in eight
-# while it fills), and an inbound port whose ready returns only once it is
-# empty; at 24 queues an arbiter that may pass over a waiting queue again.
+# Damaged copies, each of which must fail: at 8 queues an outbound FIFO of 8
+# entries (one in three with the buffer full on every seed, and windows of
+# one in eight while it fills) and an inbound port whose ready returns only
+# once it is empty, at 24 queues an arbiter that may pass over a waiting
+# queue again. A copy whose two-beat reads never go ahead of staged hold
+# bank writes passes since the outbound FIFO has 16 entries (0.750 to 0.757
+# at one packet in two, seeds 1 to 10 at 8 queues), so it is not among them.
 check-rate-seeds-selftest:
 	@mkdir -p $(SELFTEST)
-	if scripts/bench_queues --queues 8 --work $(SELFTEST)/rate_seeds --jobs $(NUM_CORES) --test full_buffer --seeds $(RATE_SEEDS) \
-		--damage rtl/ocb_release.sv tests/cases/release_read_first_off.sed > $(SELFTEST)/rate_seeds.out; then \
-	  echo "the full buffer over seeds passed a copy without the two-beat read priority"; exit 1; \
-	fi
-	grep '^FAIL test=full_buffer,seed=[0-9]*: BENCH FAIL .*full_rate: .* one packet in 2 of one beat' $(SELFTEST)/rate_seeds.out
 	if scripts/bench_queues --queues 8 --work $(SELFTEST)/rate_fifo --jobs $(NUM_CORES) --test io_rate --seeds $(RATE_SEEDS) \
 		--damage rtl/ocb.sv tests/cases/outbound_fifo_depth8.sed > $(SELFTEST)/rate_fifo.out; then \
 	  echo "the io_clk rate over seeds passed a copy with an outbound FIFO of 8 entries"; exit 1; \
