@@ -149,7 +149,7 @@ What stays open on release 1.2:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the bench at `NUM_QUEUES` 24, the full buffer over seeds and its self-test, the replay log at a commit's edge and its self-test, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
+| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the bench at `NUM_QUEUES` 24, the release and inbound rates over seeds and their self-test, the replay log at a commit's edge and its self-test, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ocb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route with leaf balancing, detailed route, the last repair on the routed block (leaf balancing, slew, setup and hold, a full reroute), fill and GDS |
 | `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database with each interface's budgets counted from a register of its own unit; `make views-release` copies the text views into `views/`; `make picture` draws `build/ocb/route.png` |
@@ -162,7 +162,7 @@ What stays open on release 1.2:
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
 | `make check-bench-queues` | every bench run of `design.json`, built by Verilator as sign-off builds it, on a generated copy of the RTL, model and bench in `build/ocb/` with `NUM_QUEUES` set to `BENCH_QUEUES` (24 unless given, 8 for the default); `make check-bench-queues-selftest` runs it on a copy that drops bit 4 of `dv_queue` |
-| `make check-rate-seeds` | `+test=full_buffer` with `+seed=1` to `+seed=10` (`RATE_SEEDS`) at `NUM_QUEUES` 8 and 24, on the generated copies of `scripts/bench_queues`: the pause with the buffer full, the settled release rates at one packet in eight and in two of one beat within 1% of the Specification's figures, and the round-robin order among backlogged queues; `make check-rate-seeds-selftest` runs it at 8 queues on a copy whose two-beat reads never go ahead of staged hold bank writes, and passes when a run fails at one packet in two |
+| `make check-rate-seeds` | `+test=full_buffer`, `+test=io_rate` and `+test=inbound_rate` with `+seed=1` to `+seed=10` (`RATE_SEEDS`) at `NUM_QUEUES` 8 and 24, on the generated copies of `scripts/bench_queues`: the pause with the buffer full, the settled release rates at one packet in eight and in two of one beat within 1% of the Specification's figures, the round-robin order among backlogged queues, the io_clk rate at one packet in three with the buffer full and at one in eight in 16 windows while it fills, and `ib_` at the io_clk rate; `make check-rate-seeds-selftest` runs it on three damaged copies (an outbound FIFO of 8 entries, an inbound port whose ready waits for an empty port, an arbiter without the pass-over mask at 24 queues) and passes when each fails |
 | `make check-log-commit-edge` | a bench of the replay log alone at its ports (`tb/ocb_replay_log_tb.sv`, Verilator): an inbound write handed over from three cycles before to three after the edge that takes its epoch out of the dropped set, by a commit and by a rollback, is replayed before the edge and logged from it on; `make check-log-commit-edge-selftest` runs it on a copy whose intake reads the set as it stood before the commit, and passes when the bench fails |
 | `make model` | the Murphi models of the protocol: messages, queue-manager pipeline, and serial epochs on each link with a run of the replaced rule that must fail (outside CI, about seven minutes) |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the routed block: the change file connects spare cells, only the changed nets are routed, and `build/metal_eco/` gets the database, DEF, GDS, SPEF and a timing report; `signoff/ocb_trial.toml` signs off the trial change |
