@@ -287,10 +287,26 @@ typical-only views are estimates.
      - 0
      - 0
      - 135,260 cells, 17,102 µm² of cells
+   * - Release 1.5, 16-entry outbound FIFO at 9c82110, whole flow (stopped after global route)
+     - global route
+     - -21.7 (estimate before its last repair)
+     - -0.50
+     - not judged
+     - 0
+     - not routed
+     - latest core_clk sink 458.8 ps at SS on the global route's estimate
+   * - Release 1.5, new freeze at 6e6682c with the west-zone blockage, whole flow
+     - views
+     - +14.9 (flow's extraction after the ECO stage)
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0
+     - latest core_clk sink 358.0 ps and skew 136.2 ps at SS, over the targets; not signed off
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2, Release 1.3 and Release 1.4. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2, Release 1.3, Release 1.4 and Release 1.5. Routed figures come from the flow's own extraction.
