@@ -38,9 +38,10 @@ set scan_chains(core_clk) 10
 set scan_chains(io_clk) 4
 set scan_chains(fab_clk) 2
 # The plan aimed at about 1,000 flops a chain. The scan ports fix the chain
-# count at ten core and four io chains, and the design has about 40% more
-# flops than planned, so the core chains come to about 1,190.
-set scan_chain_limit 1200
+# count at ten core and four io chains, and the design has about 70% more
+# core flops than planned, the 16-entry outbound FIFO included, so the core
+# chains come to about 1,440.
+set scan_chain_limit 1450
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # placement
