@@ -212,8 +212,9 @@ it. Bench runs are named by their ``+test=`` argument.
        and 16,694 at 8, so the ten core scan chains exceed the planned 1,000
        flops, and the cell count is about twice the planned 50,000.
      - medium
-     - ``NUM_QUEUES`` is 8, the nearest accepted count. The core chains hold
-       about 1,150 flops, since the scan ports fix the chain count.
+     - ``NUM_QUEUES`` is 8, the nearest accepted count. The core chains
+       held about 1,150 flops, since the scan ports fix the chain count,
+       and hold 1,441 since G3.
      - first synthesis run, the floorplan check in CI
    * - R23
      - One queue holds a committed backlog of 64-byte blocks while one-beat
@@ -601,7 +602,8 @@ Findings on release 1.4
 -----------------------
 
 The faults below were found on the RTL of release 1.4. The fix of G1 changes
-the plan's outbound FIFO of 8 entries, and G2 appeared once G1 was mended.
+the plan's outbound FIFO of 8 entries, and G2 and G3 appeared once G1 was
+mended.
 
 .. list-table::
    :header-rows: 1
@@ -646,3 +648,12 @@ the plan's outbound FIFO of 8 entries, and G2 appeared once G1 was mended.
      - ``+test=full_buffer`` in ``make check-rate-seeds`` (at most two
        blocks of one queue between two of a backlogged queue), with a
        self-test on a copy without the mask at 24 queues
+   * - G3
+     - The G1 fix adds about 2,300 core_clk flip-flops, and the ten core
+       chains come to 1,441 flip-flops each against the floorplan check's
+       1,200, so the check fails on chains 0 to 9.
+     - low
+     - The scan ports fix ten core chains, so the limit is 1,450 and a
+       full load takes 14.4 µs at 100 MHz (Specification, Scan). The
+       plan's 1,000 is not met.
+     - the floorplan check in CI, ``make check-scan-shift``

@@ -616,11 +616,11 @@ enable, and ``fab_out`` is ``fab_in`` two fab_clk cycles later.
 Scan
 ----
 
-The block has 16 scan chains of 17,140 flip-flops in all. A chain holds the
+The block has 16 scan chains of 19,633 flip-flops in all. A chain holds the
 flip-flops of one clock alone, so it needs no lockup latch, and the
 chains are numbered by domain: core_clk first, then io_clk, then fab_clk.
 Within a domain the flip-flops are stitched by location after placement, and
-the lengths below are those of the chain file of the first routed run.
+the lengths below are those of the chain file of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -634,17 +634,22 @@ the lengths below are those of the chain file of the first routed run.
      - core_clk
      - ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to ``scan_out[8]``
      - North
-     - 1,192
+     - 1,441
    * - 9
      - core_clk
      - ``scan_in[9]``, ``scan_out[9]``
      - North
-     - 1,188
-   * - 10 to 13
+     - 1,435
+   * - 10 to 12
      - io_clk
-     - ``scan_in[10]`` to ``scan_in[13]``, ``scan_out[10]`` to ``scan_out[13]``
+     - ``scan_in[10]`` to ``scan_in[12]``, ``scan_out[10]`` to ``scan_out[12]``
      - South
-     - 1,034
+     - 1,036
+   * - 13
+     - io_clk
+     - ``scan_in[13]``, ``scan_out[13]``
+     - South
+     - 1,033
    * - 14
      - fab_clk
      - ``scan_in[14]``, ``scan_out[14]``
