@@ -139,8 +139,9 @@ global_route -start_incremental -allow_congestion
 # Sign-off holds every clock pin to 60 ps of slew at TT. A leaf buffer whose
 # sinks see more than eco_clock_slew at SS takes the next larger buffer,
 # together with the balancing moves below. A sink over the limit that lies
-# more than eco_far_sink from its leaf buffer is limited by the wire and not
-# by the driver, so it is moved behind a buffer of its own placed beside it.
+# more than eco_far_sink from its leaf buffer, and above eco_far_slew, is
+# limited by the wire and not by the driver, so it is moved behind a buffer
+# of its own placed beside it.
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set upsized [dict create]
 set far_sinks [dict create]
@@ -159,7 +160,7 @@ foreach pin [sta::all_registers -clock_pins] {
   lassign [$driver getLocation] driver_x driver_y
   lassign [[$sink getInst] getLocation] sink_x sink_y
   set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
-  if {$distance > $eco_far_sink} {
+  if {$distance > $eco_far_sink && $slew > $eco_far_slew} {
     dict lappend far_sinks [$driver getName] $pin
     puts [format "eco: clock pin %s at %.1f ps, %.1f um from %s" [get_full_name $pin] $slew $distance [$driver getName]]
     continue
@@ -181,15 +182,33 @@ foreach pin [sta::all_registers -clock_pins] {
 # it by whole balance buffers: added in front of an early leaf, and taken
 # away in front of a late one where the clock stage put them. Macros keep
 # their lead of macro_clock_lead.
+# A balance buffer is taken away only where it and its driver form a chain
+# of their own, since a net that gains or loses a pin is routed again in
+# full. In the first run of release 1.5 a hold leaf lost the balance buffer
+# that hung on its branch's shared net, the net was routed again from 180 to
+# 99 um, and its nine other leaves came 34 ps earlier.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 proc balance_buffer_before {leaf} {
-  set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  set net [$input getNet]
-  if {[llength [$net getITerms]] != 2} {
+  set net [input_net $leaf]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
     return ""
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *balance_* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
+    set buffer [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *balance_* [$buffer getName]]} {
+      set feed [input_net $buffer]
+      if {$feed eq "NULL" || [llength [$feed getITerms]] != 2} {
+        return ""
+      }
+      return $buffer
     }
   }
   return ""
@@ -214,8 +233,15 @@ proc remove_balance_buffer {buffer} {
 
 # A leaf whose latest sink lies above eco_insertion_ceiling also loses the
 # balance buffers that bring it under, and no leaf gains one that would take
-# its latest sink over.
+# its latest sink over. A far sink that gets a buffer of its own counts
+# with that buffer's delay.
 sta::worst_slack_cmd max
+set far_pins [dict create]
+dict for {leaf pins} $far_sinks {
+  foreach pin $pins {
+    dict set far_pins [get_full_name $pin] $leaf
+  }
+}
 set latest_sink [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set driver "NULL"
@@ -225,11 +251,16 @@ foreach pin [sta::all_registers -clock_pins] {
     }
   }
   if {$driver eq "NULL"} continue
+  set far_delay 0.0
+  if {[dict exists $far_pins [get_full_name $pin]]} {
+    set far_delay $eco_far_delay
+  }
   dict for {clock corners} [sink_arrivals $pin] {
     if {![dict exists $corners slow]} continue
     set key [list $clock [$driver getName]]
-    if {![dict exists $latest_sink $key] || [dict get $corners slow] > [dict get $latest_sink $key]} {
-      dict set latest_sink $key [dict get $corners slow]
+    set time [expr {[dict get $corners slow] + $far_delay}]
+    if {![dict exists $latest_sink $key] || $time > [dict get $latest_sink $key]} {
+      dict set latest_sink $key $time
     }
   }
 }
@@ -246,7 +277,10 @@ dict for {clock means} [leaf_means] {
     if {[string match macro_leaf_* $leaf]} {
       set offset [expr {$offset + $macro_clock_lead}]
     }
-    set over [expr {[dict get $latest_sink [list $clock $leaf]] - $eco_insertion_ceiling}]
+    set over [expr {-$eco_insertion_ceiling}]
+    if {[dict exists $latest_sink [list $clock $leaf]]} {
+      set over [expr {[dict get $latest_sink [list $clock $leaf]] - $eco_insertion_ceiling}]
+    }
     set count 0
     if {abs($offset) > $eco_balance_window} {
       set count [expr {max(1, int(round(abs($offset) / $eco_balance_step)))}]
@@ -254,7 +288,9 @@ dict for {clock means} [leaf_means] {
     set inst [$block findInst $leaf]
     if {$offset < -$eco_balance_window && [drives_registers_only $inst]} {
       set count [expr {min($count, int(floor(-$over / $eco_balance_step)))}]
-      if {$count > 0} {
+      if {$count > 0 && [llength [[input_net $inst] getITerms]] != 2} {
+        puts [format "eco balance %s: leaf %s %.1f ps early on a shared net, left as it is" $clock $leaf [expr {-$offset}]]
+      } elseif {$count > 0} {
         lappend insertions $inst $count
       }
     } elseif {$offset > $eco_balance_window || $over > 0} {
@@ -310,7 +346,10 @@ dict for {leaf sinks} $far_sinks {
 foreach {inst count} $removals {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [balance_buffer_before $inst]
-    if {$buffer eq ""} break
+    if {$buffer eq ""} {
+      puts "eco balance: leaf [$inst getName] has no balance buffer of its own left, [expr {$count - $index}] not removed"
+      break
+    }
     remove_balance_buffer $buffer
     incr balance_removed
   }

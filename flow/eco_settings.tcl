@@ -18,6 +18,15 @@ set eco_clock_slew 60.0
 # a leaf lay within 12 um of it but for four leaves, whose farthest sinks lay
 # 39 to 47 um away, and the three pins over the limit were among them.
 set eco_far_sink 20.0
+# Clock pin slew at SS, in ps, above which such a far sink gets its buffer.
+# In the first run of release 1.5 the far sinks over the limit lay at 60.2
+# to 61.3 ps or at 83 ps and more, and a buffer of its own took one of the
+# first kind from 346 to 358 ps. A larger leaf buffer serves the first kind.
+set eco_far_slew 70.0
+# Delay in ps that a far sink's own buffer adds at SS. In the first run of
+# release 1.5 it took far sinks from 346.2 to 358.0 ps, and on placement
+# estimates from 350.1 to 359.1 ps.
+set eco_far_delay 15.0
 # Leaves further than the window from their clock's median leaf, in ps, are
 # moved by balance buffers, each worth about the step at SS on extracted
 # wires.
