@@ -2,26 +2,26 @@ name,figure,value
 ocb,bench_accept_pct,100
 ocb,bench_commit_latency_cycles,6
 ocb,bench_commit_to_dv_ps,10575
-ocb,bench_cycles,16965
+ocb,bench_cycles,16984
 ocb,bench_dense_release_pct,70
-ocb,bench_full_release_pct,99
+ocb,bench_full_release_pct,100
 ocb,bench_release_pct,100
 ocb,bench_single_queue_busy_release_pct,100
 ocb,bench_single_queue_recovered_pct,100
 ocb,bench_single_queue_release_pct,100
-ocb,cell_area_um2,17101.6
+ocb,cell_area_um2,19394.2
 ocb,core_area_um2,43792.3
 ocb,die_area_um2,44755.9
-ocb,excepted_endpoints,5176
+ocb,excepted_endpoints,5184
 ocb,exceptions,14
-ocb,hold_slack_ns,0.005977
+ocb,hold_slack_ns,0.008085
 ocb,max_delays_ns,1
 ocb,period_ns,1
-ocb,power_mw,137.818
-ocb,setup_slack_ns,0.023583
-ocb,synth_cells,101586
-ocb,timed_endpoints,73026
-ocb,wire_length_um,989015
+ocb,power_mw,149.018
+ocb,setup_slack_ns,0.009835
+ocb,synth_cells,114315
+ocb,timed_endpoints,82858
+ocb,wire_length_um,1.10931e+06
 ocb_epochs,bench_accept_pct,100
 ocb_epochs,bench_commit_latency_cycles,6
 ocb_epochs,bench_commit_to_dv_ps,10825
