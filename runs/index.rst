@@ -303,6 +303,14 @@ typical-only views are estimates.
      - 0
      - 0
      - latest core_clk sink 358.0 ps and skew 136.2 ps at SS, over the targets; not signed off
+   * - Release 1.5, second whole-flow run: chain limit 84449fe, ECO stage's clock balancing e477b64
+     - final database, views, sign-off with ``--record`` at da69a4d: SIGNOFF PASS (runs/release-1.5.rst)
+     - +9.8 at SS (sign-off)
+     - 0
+     - +8.1 at FF (sign-off)
+     - 0
+     - 0
+     - 152,231 cells, 19,394 µm² of cells; core_clk 284.7 to 342.7 ps at SS
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
