@@ -226,6 +226,64 @@ The project's own checks passed (``0 of 8 failed``):
 
 The shift mode's clock reports give the same figures as func.
 
+Release run
+-----------
+
+With the views and ``runs/signoff.csv`` committed, the clone was brought to
+448b2cf (the renewed record and the pictures; no stage's inputs changed)
+and ran::
+
+   make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
+
+``make`` found every stage up to date and ran ``signoff run -j 12 --release
+signoff/ocb.toml``, then the project's own checks. The sign-off run ended as
+below, with the lock check's line left out as above.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  bench        17 of 17 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  crossings    6 of 6 items passed, 133 s
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  lvs          7 of 7 items passed, 297 s
+   PASS  macros       15 of 15 items passed, 431 s
+   PASS  parasitics   3 of 3 items passed, 476 s
+   PASS  electrical   13 of 13 items passed, 477 s
+   PASS  slack        36 of 36 items passed, 480 s
+   PASS  corners      11 of 11 items passed, 481 s
+   PASS  gatesim      24 of 24 items passed, 519 s
+   PASS  power        5 of 5 items passed, 520 s
+   PASS  drc          3 of 3 items passed, 694 s
+   PASS  rtl          7 of 7 items passed, 701 s
+   PASS  mutants      2 of 2 items passed, 760 s
+   PASS  ir           2 of 2 items passed, 793 s
+   PASS  routing      5 of 5 items passed, 1105 s
+   PASS  exceptions   3 of 3 items passed, 1741 s
+   PASS  constrained  19 of 19 items passed, 1741 s
+   PASS  clocks       22 of 22 items passed, 1742 s
+   PASS  sdc          22 of 22 items passed, 1743 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 1679 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ocb: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Its slack by mode and corner: setup +9.8 ps at SS (``grant_spare`` to
+``grant_addr[33]``), +148.1 ps at TT and +204.2 ps at FF in func, +231.9 ps
+at SS in shift; hold +8.1 ps at FF (``u_hold_bank1`` staging register to
+its macro's write data), +17.0 ps at TT and +19.8 ps at SS in both modes.
+Static IR drop VDD 1.89% and VSS 2.21% at 149.0 mW (estimate: SRAM power
+from the specification's figures), worst clock pin slew 43.7 ps at TT. The
+own checks of the same ``make signoff`` passed (``0 of 8 failed``).
+
 Function
 --------
 

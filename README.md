@@ -9,33 +9,38 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![floorplan of release 1.4: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
+![floorplan of release 1.5: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
 
 The routed wires are in `runs/route.png` and the clock trees by region in
-`runs/clock.png`, all three drawn from the block of release 1.4
+`runs/clock.png`, all three drawn from the block of release 1.5
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Status: the RTL of release 1.5 (freeze 6e6682c) is not signed off.** Its layout reached the views with setup +14.9 ps and hold +5.7 ps, but its ECO stage misses the clock targets (latest core_clk sink 358.0 ps, skew 136.2 ps at SS; runs/release-1.5.rst and `signoff/pending`). Release 1.4, described below, is the last signed-off release, and the views and pictures are still its own. **Release 1.4 was signed off.** `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` on the build of the new RTL freeze, its checkout
-at c2f0e42, ended in SIGNOFF PASS (30 passed; not applicable: lock, frozen,
-antenna, levels), and the project's own checks passed on the same database
-(0 of 8 failed). The flow's stages were built by one `make signoff
-NUM_CORES=12` from a clean clone of the freeze, stopped after its views so
-that they could be committed, and a `--record` run on the same build also
-ended in SIGNOFF PASS (runs/release-1.4.rst). One listed miss of the
-project's own floorplan check stands in `signoff/pending`, the starting
-utilization of 53.5% in the frozen outline (below).
+**Release 1.5 was signed off.** Its layout was built by `make route
+NUM_CORES=12` from a clean clone of 84449fe and `make views NUM_CORES=12`
+on the same build at e477b64, and `signoff run -j 12 --record
+signoff/ocb.toml` on that build ended in SIGNOFF PASS (29 passed; not
+applicable: lock, frozen, antenna, levels, record), with the project's own
+checks beside it (0 of 8 failed). With the views and `runs/signoff.csv`
+committed, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` on the same
+build, its checkout at 448b2cf, ended in SIGNOFF PASS (30 passed; not
+applicable: lock, frozen, antenna, levels), and the own checks of that run
+passed (0 of 8 failed; runs/release-1.5.rst). One listed miss of the project's own
+floorplan check stands in `signoff/pending`, the starting utilization of
+57.8% in the frozen outline (below).
 
-Release 1.4 lets a two-beat release read go ahead of staged hold bank
-writes when no read is in flight, the free bitmap offers no block, and the
-queue manager holds a spare grant with every queue head cached
-(Specification, Access budgets), so that with the buffer full and one
-packet in two of one beat release settles within 1% of the Specification's
-0.75 beat per core cycle on every seed of `make check-rate-seeds` (Design
-review, F4). It is a new RTL freeze through the whole flow, in the outline,
-pin plan, macro places, grid and trunk of releases 1.2 and 1.3
-(runs/release-1.4.rst).
+Release 1.5 keeps the io_clk rate with the buffer full for packets of one
+beat up to one in three, and while the buffer fills at one in eight
+(Design review, G1): the outbound FIFO has 16 entries, since an entry is
+seen free at the core end up to 9.0 ns after it is written. The arbiter
+marks a queue that it passes over while the queue waits for its head
+(G2). The RTL freeze is commit 6e6682c, placed and routed through the whole
+flow in the outline, pin plan, macro places, grid and trunk of the earlier
+releases, with a partial blockage over the west zone above the fabric band
+(runs/release-1.5.rst). The ten core scan chains now hold 1,441 flip-flops
+each (G3).
 
+Release 1.4, signed off by `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` at c2f0e42, is recorded in runs/release-1.4.rst.
 Release 1.3, signed off by `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--release` at aed2f22, is recorded in runs/release-1.3.rst,
 and its text views stay in `views/release-1.3/`. It changed the rules for
@@ -54,66 +59,66 @@ f32c47e (SIGNOFF PASS, 30 passed), is recorded in runs/release-1.2.rst and
 runs/clean_rebuild_1.2.rst, and its text views stay in `views/release-1.2/`.
 Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
 
-RTL freeze of release 1.4: commit 76efd23, in the outline fixed at the
+RTL freeze of release 1.5: commit 6e6682c, in the outline fixed at the
 first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
 147.96 µm (43,792 µm²). An RTL change after freeze needs a reason from a
 report, a review or a failing test.
 
 ## Targets
 
-Figures are from the block of release 1.4: the `--record` run `signoff run
--j 12 --record signoff/ocb.toml` on the build of the new freeze and the own
-checks beside it (runs/release-1.4.rst).
-The release run on the same build gave the same figures.
+Figures are from the block of release 1.5: the `--record` run `signoff run
+-j 12 --record signoff/ocb.toml` on the build of the second whole-flow run
+and the own checks beside it (runs/release-1.5.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted beats per core cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
-| Released beats per io_clk cycle, buffer full, one packet in eight of one beat | 100% | 99.9% | sign-off bench, `+test=full_buffer` |
+| Released beats per io_clk cycle, buffer full, one packet in eight of one beat | 100% | 100% | sign-off bench, `+test=full_buffer` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack, routed, both modes | 0 | func: +23.6 ps at SS, +142.3 ps at TT, +200.1 ps at FF; shift: +339.2 ps at SS; TNS 0 | signoff slack |
-| Hold slack, routed, both modes | 0 | +6.0 ps at FF (a hold bank's staging register to its macro's write data), +16.3 ps at TT, +29.3 ps at SS, the same in each mode; TNS 0 | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 333.8 ps, fab_clk 305.4 ps, io_clk 237.7 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 50.3 / 40.3 ps, io_clk 30.9 / 20.7 ps, fab_clk 8.9 / 11.6 ps | `make check-clock-report` |
+| Setup slack, routed, both modes | 0 | func: +9.8 ps at SS, +148.1 ps at TT, +204.2 ps at FF; shift: +231.9 ps at SS; TNS 0 | signoff slack |
+| Hold slack, routed, both modes | 0 | +8.1 ps at FF (a hold bank's staging register to its macro's write data), +17.0 ps at TT, +19.8 ps at SS, the same in each mode; TNS 0 | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 342.7 ps, io_clk 307.8 ps, fab_clk 306.8 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 58.0 / 44.6 ps, io_clk 53.3 / 32.9 ps, fab_clk 8.2 / 13.6 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
-| core_clk flops behind a regional gate | 90% | 95.5% (11,417 of 11,951) | `make check-gated-share` |
-| SLVT share of cells | 28% | 17.3% (23,438 of 135,260) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 52.5 ps worst clock pin | signoff clocks |
-| Static IR drop per rail | 3% | VDD 1.69%, VSS 1.97% at 137.8 mW (estimate: SRAM power from the specification's figures) | signoff ir |
-| Starting utilization in the frozen outline | 52% | 53.5%, open (`signoff/pending`) | `make check-floorplan` |
+| core_clk flops behind a regional gate | 90% | 96.3% (13,867 of 14,404) | `make check-gated-share` |
+| SLVT share of cells | 28% | 20.4% (31,045 of 152,231) | `make check-slvt-share` |
+| Clock slew at TT | 60 ps | 43.7 ps worst clock pin | signoff clocks |
+| Static IR drop per rail | 3% | VDD 1.89%, VSS 2.21% at 149.0 mW (estimate: SRAM power from the specification's figures) | signoff ir |
+| Starting utilization in the frozen outline | 52% | 57.8%, open (`signoff/pending`) | `make check-floorplan` |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
-| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 33 nets | `make check-trunk-spacing` |
+| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 29 nets | `make check-trunk-spacing` |
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 1.21 ps of 579.7 ps at SS and 1.05 ps of 350.4 ps at FF (`ob_credit`) | `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 1.05 ps of 430.1 ps at SS and 0.99 ps of 260.2 ps at FF (`scan_out[14]`) | `make check-model` |
 | Mutants and coverage | the specification's | pass | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of release 1.4 (LEF, Liberty at SS and FF, SDC of
+The hand-off text views of release 1.5 (LEF, Liberty at SS and FF, SDC of
 both modes at each corner) are committed in `views/` by `make
 views-release`, and sign-off compares them with those just built
 (`[[rebuilt]]`). Each interface's port budgets count from a register of its
-own unit (Integration notes). The views of releases 1.2 and 1.3 stay in
-`views/release-1.2/` and `views/release-1.3/`. In the mutant check of the
-`--record` run four mutants survive, and `make mutant-proofs` proves each
-equivalent at its unit's ports (runs/mutant_proofs.rst): the reset value of
-`ocb_hold_bank`'s staging flag, its local reset copy, the missing reset of
-`ocb_checkpoint`'s watermark flags, and the chained refill pick in
-`ocb_queue_mgr`. Another mutant, which turns off the two-beat read
-priority, survives the sign-off bench when it is drawn and is caught by
-`make check-rate-seeds`, outside sign-off. The bench also runs at
+own unit (Integration notes). The views of releases 1.2, 1.3 and 1.4 stay in
+`views/release-1.2/`, `views/release-1.3/` and `views/release-1.4/`. In the
+mutant check of the `--record` run seven mutants survive. `make
+mutant-proofs` proves five of them equivalent at their unit's ports
+(runs/mutant_proofs.rst): the reset value of `ocb_hold_bank`'s staging
+flag, its local reset copy, the missing reset of `ocb_checkpoint`'s
+watermark flags, the chained refill pick and the queue manager's active
+flag. Mutants 91 and 110 are open (below). The bench also runs at
 `NUM_QUEUES` 24 (`make check-bench-queues`) and over seeds 1 to 10 at 8 and
 24 (`make check-rate-seeds`), both in CI.
 
-What stays open on release 1.4:
+What stays open on release 1.5:
 
-- Release 1.5's layout misses the clock insertion and skew targets, and it
-  has not been signed off (runs/release-1.5.rst).
-- Mutants 91 and 110 of the sign-off run and the copy without the two-beat
-  read priority survive every test since the outbound FIFO has 16 entries
-  (runs/release-1.5.rst).
+- Mutants 91 (`u_ingress.candidate_absent` stuck at 1) and 110
+  (`u_queue_mgr.heads_cached` inverted) of the sign-off run, and a copy
+  without the two-beat read priority, survive every test since the outbound
+  FIFO has 16 entries: the rates hold without those rules (runs/release-1.5.rst).
+- The ten core scan chains hold 1,441 flip-flops each, against the plan's
+  about 1,000, because the scan ports fix their number (Design review, G3).
+  A full load takes 14.4 µs at 100 MHz.
 - Writes waiting inside the inbound FIFO are decided only at its core end
   (Design review, E6). If the log stays full while `rp_` stalls for 128
   commits or more, such a write can be decided too late.
@@ -123,14 +128,13 @@ What stays open on release 1.4:
 - The crossing checks of `signoff/ocb_epochs.toml` and
   `signoff/ocb_trial.toml` were not run on their layouts, which build at
   commit 0ad7f26 (rows in `signoff/pending`).
-- The starting utilization of 53.5% in the outline frozen at the first
+- The starting utilization of 57.8% in the outline frozen at the first
   freeze, against 52% within a point (`signoff/pending`). For 52% this
-  netlist needs 45,028 µm² of core against the frozen 43,792. The outline
+  netlist needs 48,642 µm² of core against the frozen 43,792. The outline
   was kept, as the change asked, and the block meets timing and routes in
   it.
-- Hold at FF has 6.0 ps of margin on the worst path, from a hold bank's
-  staging register to its macro's write data, after the 10 ps hold
-  uncertainty.
+- Hold at FF has 8.1 ps of margin on the worst path, from a hold bank's
+  staging register to its macro, after the 10 ps hold uncertainty.
 
 What stays open on release 1.2:
 
