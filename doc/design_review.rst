@@ -392,8 +392,8 @@ it. Bench runs are named by their ``+test=`` argument.
        into the trunk unseen.
      - medium
      - The trunk of each clock, from its pin to the first buffers of its
-       trees, is routed at double spacing on M4 to M7 and double width on
-       M6 and M7, and marked as clock nets (Specification, Trunk routing
+       trees, is routed at double spacing on M4 to M7 at the minimum
+       width, and marked as clock nets (Specification, Trunk routing
        rule).
      - trunk report and sign-off ``clocks`` of the seventh routed run
        (runs/seventh_route.rst); ``make check-trunk-spacing`` on release 1.2

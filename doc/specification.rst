@@ -932,10 +932,10 @@ Trunk routing rule
 The flow has no crosstalk analysis, so the trunk's guard against coupling is
 the rule that it is routed under. The nets from each clock pin to the first
 buffers of its trees are routed at double spacing on M4 to M7, the clock
-layers, and at double width on M6 and M7 (rule ``clock_trunk``). M4 and M5
-take rectangles only, and a double-width wire that meets a via there is not
-one. With double width on all four layers the detailed route ended with 36
-such markers, all on trunk nets, and the rule was narrowed. The nets are:
+layers, at the minimum width (rule ``clock_trunk``). A wider wire is not
+allowed there. The kit's rules admit only odd multiples of the minimum width
+on M4 to M7, and a via from the layer below must be exactly as wide as an M6
+or M7 wire, so the next legal width there (160 nm) cannot take a via. The nets are:
 
 * core_clk: the net from the pin to the four gates and the ungated branch
   buffer, with the balance buffers in front of a branch root, each gate's

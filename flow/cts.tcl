@@ -488,9 +488,8 @@ report_slack $reports/cts_timing_before_repair.rpt
 # trunk routing rule
 # Each clock's trunk, from its pin through the regional gates, the band
 # crossings and the fab_clk repeaters to the first buffers of each tree,
-# takes the trunk rule of double spacing, and double width where the layer
-# allows it, on the clock layers. This flow has no
-# crosstalk analysis, so the rule is the trunk's guard against coupling.
+# takes the trunk rule of double spacing on the clock layers. This flow has
+# no crosstalk analysis, so the rule is the trunk's guard against coupling.
 # The nets are also marked as clock nets, which the detailed router routes
 # ahead of the signal nets and rips up last. Leaves keep the default rule.
 set rule [trunk_rule]

@@ -38,12 +38,13 @@ set crossing_bypass_layer M5
 # trunk rule is carried. The balance buffers in front of a branch root are
 # part of it.
 set trunk_rule clock_trunk
-# Width and spacing as multiples of the default, by layer. M4 and M5 take
-# rectangles only, and a double-width wire that meets a via there is not one:
-# the first run with double width on M4 to M7 ended its detailed route with
-# 36 such markers on trunk nets, 33 of them on M5. The width is therefore
-# doubled on M6 and M7 alone, and the spacing on all four clock layers.
-set trunk_rule_width {M1:M5 1 M6:M7 2 M8:Pad 1}
+# Width and spacing as multiples of the default, by layer. The trunk keeps
+# the minimum width on every layer. The kit's rules allow only odd multiples
+# of the minimum width on M4 to M7 (M6.W.3, M7.W.3), and a via from the layer
+# below must be exactly as wide as an M6 or M7 wire (V5.M6.AUX.2,
+# V6.M7.AUX.2), so the next legal width there, 160 nm, takes no via. The
+# spacing is doubled on all four clock layers.
+set trunk_rule_width {M1:Pad 1}
 set trunk_rule_spacing {M1:M3 1 M4:M7 2 M8:Pad 1}
 set trunk_cells {^(u_gate_\w+/u_cell|ungated_branch|crossing_\w+|\w+_north_root|fab_west_root|fab_east_repeater_\d+|balance_\d+)$}
 
