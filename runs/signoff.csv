@@ -9,19 +9,19 @@ ocb,bench_release_pct,100
 ocb,bench_single_queue_busy_release_pct,100
 ocb,bench_single_queue_recovered_pct,100
 ocb,bench_single_queue_release_pct,100
-ocb,cell_area_um2,19394.2
+ocb,cell_area_um2,19349.6
 ocb,core_area_um2,43792.3
 ocb,die_area_um2,44755.9
 ocb,excepted_endpoints,5184
 ocb,exceptions,14
-ocb,hold_slack_ns,0.008085
+ocb,hold_slack_ns,0.006074
 ocb,max_delays_ns,1
 ocb,period_ns,1
-ocb,power_mw,149.018
-ocb,setup_slack_ns,0.009835
+ocb,power_mw,148.5
+ocb,setup_slack_ns,0.00236
 ocb,synth_cells,114315
 ocb,timed_endpoints,82858
-ocb,wire_length_um,1.10931e+06
+ocb,wire_length_um,1.10177e+06
 ocb_epochs,bench_accept_pct,100
 ocb_epochs,bench_commit_latency_cycles,6
 ocb_epochs,bench_commit_to_dv_ps,10825
