@@ -311,10 +311,18 @@ typical-only views are estimates.
      - 0
      - 0
      - 152,231 cells, 19,394 µm² of cells; core_clk 284.7 to 342.7 ps at SS
+   * - Release 1.6, trunk rule at the minimum width at b7deaca, whole flow
+     - final database, views, sign-off with ``--record``: 15 of 15 passed (runs/release-1.6.rst)
+     - +2.4 at SS (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 151,541 cells, 19,350 µm² of cells; core_clk 281.2 to 342.4 ps at SS
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global
 placement, Placement repair and the scan enable tree, Placement timing after the RTL
 timing changes, Clock tree (cell flavour and branch balancing), First
 routed run, Power grid over the whole core, Clock trees below the branch
-roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2, Release 1.3, Release 1.4 and Release 1.5. Routed figures come from the flow's own extraction.
+roots, ECO stage on the routed block, Second routed run, Third routed run, Fourth routed run, Fifth routed run, Sixth routed run, Clean rebuild of release 1.1, Surviving mutants, Metal-only ECO stage, Seventh routed run, Metal-only ECO trial, Release 1.2, Clean rebuild of release 1.2, Functional ECO stage for release 1.3, Release 1.3 as an ECO on release 1.2, Release 1.3, Release 1.4, Release 1.5 and Release 1.6. Routed figures come from the flow's own extraction.

@@ -75,3 +75,112 @@ M7, now at 32 nm.
 The single-width trunk moved the extracted core_clk sinks by 0.2 ps at the
 detailed route. The ECO stage's repair then took another path, and setup
 at SS ended 7.4 ps below release 1.5's.
+
+Sign-off record
+---------------
+
+``signoff run -j 12 --record --only layout,timing,size signoff/ocb.toml``
+on that build passed every check that it ran (SIGNOFF PARTIAL, 15 passed)
+and renewed ``runs/signoff.csv``: setup +2.4 ps and hold +6.1 ps over both
+modes and corners, 19,350 µm² of cells and 148.5 mW. Setup at SS is
++2.36 ps in func and +223.2 ps in shift, +162.2 ps at TT and +216.7 ps at
+FF. Hold is +6.07 ps at FF in both modes, +13.7 ps at TT and +16.0 ps at SS
+(``scan_in[0]`` to a scan input of ``u_ingress``). Static IR drop is VDD
+1.90% and VSS 2.21% at 148.5 mW (estimate: SRAM power from the
+specification's figures), and the worst clock pin slew at TT is 53.4 ps
+(``u_clock_ctrl`` ``log_enable`` register).
+
+Width rules over the whole die
+------------------------------
+
+``signoff``'s drc check runs the kit's deck on a sample of windows of a die
+of this size, so the width rules that the trunk broke were also run by hand
+on the whole GDS of the release build. A deck made at run time from the
+flow's ``asap7.lydrc`` (its layer setup and its M4 to M7 rules W.1, W.2,
+W.3 and W.5, unchanged) was first run on a small GDS with one short M6 and
+one short M7 piece of each width, 32 nm and 64 nm. It marked the two 64 nm
+pieces under M6.W.3 and M7.W.3 and nothing else. On the release GDS
+(212 MB) it ran all 16 rules in 3 minutes and 1.3 GB and found no marker.
+
+The whole deck, run on the 20 µm square around (81.040, 75.184) µm cut out
+of the same GDS, found no M6.W.3 or M7.W.3 marker. Its 44 markers are 42 in
+classes that stock blocks break too (M5.S.5, M8.S.8, and V4.M5.AUX.2,
+V5.M6.AUX.2 and V7.M8.AUX.2, each reported once in a via cell, 36 of them
+in the grid's via arrays and two in the signal via ``VIA56``), and two M6.W.5
+edges at x = 91.040 µm, where the cut ends an M6 wire 43 nm from its edge.
+
+The deck's metal and via rules (M1 to M9) were started on the whole die
+with three threads beside the release run and stopped after 36 minutes, still
+in the first M1 spacing rule, to leave the cores to the release run. The
+other rules of the kit have not been run on the whole die of release 1.6,
+only on ``signoff``'s windows and on the cut-out square above.
+
+Release run
+-----------
+
+With the views and ``runs/signoff.csv`` committed, a clean worktree of
+17b6d74 with an empty build folder ran::
+
+   make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
+
+It rebuilt the whole flow, and its reports up to the ECO stage equal those
+above (global route balanced -21.7 ps setup and -9.3 ps hold, overflow 0;
+ECO stage +2.4 ps setup, +6.1 ps hold). The detailed route stage took 68
+minutes and the ECO stage 99 minutes, on 12 threads. ``signoff run -j 12
+--release signoff/ocb.toml`` then printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  size         2 of 2 items passed, 124 s
+   PASS  placement    4 of 4 items passed, 156 s
+   PASS  structure    7 of 7 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 178 s
+   PASS  bench        17 of 17 items passed, 212 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  crossings    6 of 6 items passed, 397 s
+   PASS  macros       15 of 15 items passed, 944 s
+   PASS  gatesim      24 of 24 items passed, 1132 s
+   PASS  lvs          7 of 7 items passed, 1137 s
+   PASS  electrical   13 of 13 items passed, 1195 s
+   PASS  parasitics   3 of 3 items passed, 1204 s
+   PASS  slack        36 of 36 items passed, 1210 s
+   PASS  corners      11 of 11 items passed, 1210 s
+   PASS  power        5 of 5 items passed, 1240 s
+   PASS  rtl          7 of 7 items passed, 1764 s
+   PASS  ir           2 of 2 items passed, 1940 s
+   PASS  drc          3 of 3 items passed, 2090 s
+   PASS  mutants      2 of 2 items passed, 2131 s
+   PASS  routing      5 of 5 items passed, 2783 s
+   PASS  clocks       22 of 22 items passed, 4616 s
+   PASS  exceptions   3 of 3 items passed, 4616 s
+   PASS  constrained  19 of 19 items passed, 4616 s
+   PASS  sdc          22 of 22 items passed, 4620 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+
+The faults and record checks had not ended when this record was written,
+so the run has no verdict here. Its mutant check left the seven survivors
+of release 1.5 (1, 25, 30, 91, 104, 105 and 110).
+
+The own checks, run with ``make own-checks NUM_CORES=3`` on the same build
+beside it, had passed the scan shift (1,761 shift cycles through all 16
+chains), the four-state reset simulation and the trunk report. Gated share,
+SLVT share, spare cells, timing models and trunk spacing had not ended.
+
+.. code-block:: text
+
+   core_clk slow func  latest sink 342.4 ps (release, limit 350), skew across regions 61.2 ps (limit 80), worst leaf slew 58.1 ps: PASS
+   io_clk   slow func  latest sink 306.5 ps (ungated, limit 350), skew across regions 52.0 ps (limit 80), worst leaf slew 51.5 ps: PASS
+   fab_clk  slow func  latest sink 304.7 ps (ungated, limit 350), skew across regions 24.8 ps (limit 80), worst leaf slew 22.9 ps: PASS
+   core_clk fast func  latest sink 230.7 ps (release, limit 350), skew across regions 47.0 ps (limit 80), worst leaf slew 51.6 ps: PASS
+   io_clk   fast func  latest sink 202.6 ps (ungated, limit 350), skew across regions 32.5 ps (limit 80), worst leaf slew 42.5 ps: PASS
+   fab_clk  fast func  latest sink 204.0 ps (ungated, limit 350), skew across regions 16.0 ps (limit 80), worst leaf slew 16.4 ps: PASS
+
+The regional gates sit 2.1 to 4.8 µm from the core_clk pin. The shift
+mode's clock report gives the same figures as func.

@@ -9,26 +9,36 @@ asynchronous clocks (core_clk 1.0 GHz, io_clk 800 MHz, fab_clk 1.2 GHz), four
 regional clock gates on core_clk and eight SRAM macros. The design is described
 in the Specification and the Interface documents under `doc/`.
 
-![floorplan of release 1.5: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
+![floorplan of release 1.6: SRAMs by use, fabric band, the four core_clk regions by their registers, trunk and gates](runs/floorplan.png)
 
 The routed wires are in `runs/route.png` and the clock trees by region in
-`runs/clock.png`, all three drawn from the block of release 1.5
+`runs/clock.png`, all three drawn from the block of release 1.6
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Release 1.5 was signed off.** Its layout was built by `make route
-NUM_CORES=12` from a clean clone of 84449fe and `make views NUM_CORES=12`
-on the same build at e477b64, and `signoff run -j 12 --record
-signoff/ocb.toml` on that build ended in SIGNOFF PASS (29 passed; not
-applicable: lock, frozen, antenna, levels, record), with the project's own
-checks beside it (0 of 8 failed). With the views and `runs/signoff.csv`
-committed, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` on the same
-build, its checkout at 448b2cf, ended in SIGNOFF PASS (30 passed; not
-applicable: lock, frozen, antenna, levels), and the own checks of that run
-passed (0 of 8 failed; runs/release-1.5.rst). One listed miss of the project's own
-floorplan check stands in `signoff/pending`, the starting utilization of
-57.8% in the frozen outline (below).
+**Release 1.6 is not signed off yet.** It is the RTL of release 1.5 routed again
+with the trunk rule at the minimum width on every layer, since the double
+width that release 1.5 gave the trunk on M6 and M7 breaks the kit's rules
+M6.W.3 and M7.W.3 (runs/release-1.6.rst). Its layout was built by `make
+place` and `make final views NUM_CORES=12` from an empty build at b7deaca.
+`signoff run -j 12 --record --only layout,timing,size` on that build passed
+every check that it ran (15 passed). With the views and `runs/signoff.csv`
+committed, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from an
+empty build at 17b6d74 rebuilt the whole flow to the same figures, and every
+check of its sign-off run that had ended when this was written passed (29
+checks). Its faults and record checks and the own checks of gated share,
+SLVT share, spare cells, timing models and trunk spacing had not ended, so
+release 1.6 has no SIGNOFF PASS yet. One listed miss of
+the project's own floorplan check stands in `signoff/pending`, the starting
+utilization of 57.8% in the frozen outline (below).
 
-Release 1.5 keeps the io_clk rate with the buffer full for packets of one
+Sign-off's drc check runs the kit's deck on a sample of 10 µm windows of
+this die. The kit's width rules of M4 to M7 (W.1, W.2, W.3 and W.5), taken from the
+flow's deck at run time, were run by hand on the whole GDS of the release
+build and found no marker, and the whole deck on the 20 µm square around
+(81.040, 75.184) µm found none of M6.W.3 or M7.W.3 (runs/release-1.6.rst).
+The kit's other rules were not run on the whole die.
+
+Releases 1.5 and 1.6 keep the io_clk rate with the buffer full for packets of one
 beat up to one in three, and while the buffer fills at one in eight
 (Design review, G1): the outbound FIFO has 16 entries, since an entry is
 seen free at the core end up to 9.0 ns after it is written. The arbiter
@@ -38,6 +48,13 @@ flow in the outline, pin plan, macro places, grid and trunk of the earlier
 releases, with a partial blockage over the west zone above the fabric band
 (runs/release-1.5.rst). The ten core scan chains now hold 1,441 flip-flops
 each (G3).
+
+Release 1.5, signed off by `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` at 448b2cf, is recorded in runs/release-1.5.rst,
+and its text views stay in `views/release-1.5/`. Its GDS and those of
+releases 1.2 to 1.4 and of the ECO that builds at 0ad7f26 were routed with
+the trunk at double width on M6 and M7, so they break M6.W.3 and M7.W.3 and
+must not be used.
 
 Release 1.4, signed off by `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--release` at c2f0e42, is recorded in runs/release-1.4.rst.
@@ -59,16 +76,20 @@ f32c47e (SIGNOFF PASS, 30 passed), is recorded in runs/release-1.2.rst and
 runs/clean_rebuild_1.2.rst, and its text views stay in `views/release-1.2/`.
 Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
 
-RTL freeze of release 1.5: commit 6e6682c, in the outline fixed at the
+RTL freeze of releases 1.5 and 1.6: commit 6e6682c, in the outline fixed at the
 first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
 147.96 µm (43,792 µm²). An RTL change after freeze needs a reason from a
 report, a review or a failing test.
 
 ## Targets
 
-Figures are from the block of release 1.5: the `--record` run `signoff run
--j 12 --record signoff/ocb.toml` on the build of the second whole-flow run
-and the own checks beside it (runs/release-1.5.rst).
+Figures are from the block of release 1.6: the run `signoff run -j 12
+--record --only layout,timing,size signoff/ocb.toml` on the whole-flow
+build of b7deaca, and the release run `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` with the own checks on the build of the same
+commit (runs/release-1.6.rst). The rows of gated share, SLVT share, trunk
+spacing, spare cells and timing models still give release 1.5's figures,
+because those checks had not ended on release 1.6.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -76,17 +97,17 @@ and the own checks beside it (runs/release-1.5.rst).
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle, buffer full, one packet in eight of one beat | 100% | 100% | sign-off bench, `+test=full_buffer` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack, routed, both modes | 0 | func: +9.8 ps at SS, +148.1 ps at TT, +204.2 ps at FF; shift: +231.9 ps at SS; TNS 0 | signoff slack |
-| Hold slack, routed, both modes | 0 | +8.1 ps at FF (a hold bank's staging register to its macro's write data), +17.0 ps at TT, +19.8 ps at SS, the same in each mode; TNS 0 | signoff slack |
-| Insertion delay, each clock, at SS | 350 ps | core_clk 342.7 ps, io_clk 307.8 ps, fab_clk 306.8 ps | `make check-clock-report` |
-| Skew per clock across regions, SS / FF | 80 ps | core_clk 58.0 / 44.6 ps, io_clk 53.3 / 32.9 ps, fab_clk 8.2 / 13.6 ps | `make check-clock-report` |
+| Setup slack, routed, both modes | 0 | func: +2.4 ps at SS, +162.2 ps at TT, +216.7 ps at FF; shift: +223.2 ps at SS; TNS 0 | signoff slack |
+| Hold slack, routed, both modes | 0 | +6.1 ps at FF (a hold bank's staging register to its macro's write data), +13.7 ps at TT, +16.0 ps at SS, the same in each mode; TNS 0 | signoff slack |
+| Insertion delay, each clock, at SS | 350 ps | core_clk 342.4 ps, io_clk 306.5 ps, fab_clk 304.7 ps | `make check-clock-report` |
+| Skew per clock across regions, SS / FF | 80 ps | core_clk 61.2 / 47.0 ps, io_clk 52.0 / 32.5 ps, fab_clk 24.8 / 16.0 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
 | core_clk flops behind a regional gate | 90% | 96.3% (13,867 of 14,404) | `make check-gated-share` |
 | SLVT share of cells | 28% | 20.4% (31,045 of 152,231) | `make check-slvt-share` |
-| Clock slew at TT | 60 ps | 43.7 ps worst clock pin | signoff clocks |
-| Static IR drop per rail | 3% | VDD 1.89%, VSS 2.21% at 149.0 mW (estimate: SRAM power from the specification's figures) | signoff ir |
+| Clock slew at TT | 60 ps | 53.4 ps worst clock pin | signoff clocks |
+| Static IR drop per rail | 3% | VDD 1.90%, VSS 2.21% at 148.5 mW (estimate: SRAM power from the specification's figures) | signoff ir |
 | Starting utilization in the frozen outline | 52% | 57.8%, open (`signoff/pending`) | `make check-floorplan` |
-| DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins) | signoff drc, lvs |
+| DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins); the kit's M4 to M7 width rules on the whole die: 0 markers | signoff drc, lvs; the flow's deck by hand |
 | Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 29 nets | `make check-trunk-spacing` |
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
@@ -95,13 +116,13 @@ and the own checks beside it (runs/release-1.5.rst).
 | Mutants and coverage | the specification's | pass | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
-The hand-off text views of release 1.5 (LEF, Liberty at SS and FF, SDC of
+The hand-off text views of release 1.6 (LEF, Liberty at SS and FF, SDC of
 both modes at each corner) are committed in `views/` by `make
 views-release`, and sign-off compares them with those just built
 (`[[rebuilt]]`). Each interface's port budgets count from a register of its
-own unit (Integration notes). The views of releases 1.2, 1.3 and 1.4 stay in
-`views/release-1.2/`, `views/release-1.3/` and `views/release-1.4/`. In the
-mutant check of the `--record` run seven mutants survive. `make
+own unit (Integration notes). The views of releases 1.2 to 1.5 stay in
+`views/release-1.2/` to `views/release-1.5/`. In the
+mutant check of the release run seven mutants survive. `make
 mutant-proofs` proves five of them equivalent at their unit's ports
 (runs/mutant_proofs.rst): the reset value of `ocb_hold_bank`'s staging
 flag, its local reset copy, the missing reset of `ocb_checkpoint`'s
@@ -110,7 +131,7 @@ flag. Mutants 91 and 110 are open (below). The bench also runs at
 `NUM_QUEUES` 24 (`make check-bench-queues`) and over seeds 1 to 10 at 8 and
 24 (`make check-rate-seeds`), both in CI.
 
-What stays open on release 1.5:
+What stays open on release 1.6:
 
 - Mutants 91 (`u_ingress.candidate_absent` stuck at 1) and 110
   (`u_queue_mgr.heads_cached` inverted) of the sign-off run, and a copy
@@ -133,8 +154,14 @@ What stays open on release 1.5:
   netlist needs 48,642 µm² of core against the frozen 43,792. The outline
   was kept, as the change asked, and the block meets timing and routes in
   it.
-- Hold at FF has 8.1 ps of margin on the worst path, from a hold bank's
-  staging register to its macro, after the 10 ps hold uncertainty.
+- Hold at FF has 6.1 ps of margin on the worst path, from a hold bank's
+  staging register to its macro, after the 10 ps hold uncertainty, and
+  setup at SS has 2.4 ps, from the committed epoch to the replay log's
+  intake register.
+- The release run of 1.6 had not ended its faults and record checks and
+  five of the own checks when this was written (above).
+- The GDS of releases 1.2 to 1.5 and of the ECO at 0ad7f26 break M6.W.3
+  and M7.W.3 on the trunk (above). Only release 1.6's layout is for use.
 
 What stays open on release 1.2:
 
