@@ -396,8 +396,8 @@ it. Bench runs are named by their ``+test=`` argument.
        width, and marked as clock nets (Specification, Trunk routing
        rule).
      - trunk report and sign-off ``clocks`` of the seventh routed run
-       (runs/seventh_route.rst); ``make check-trunk-spacing`` on release 1.2
-       (runs/release-1.2.rst)
+       (runs/seventh_route.rst); ``make check-trunk-spacing`` on release 1.6
+       (runs/release-1.6.rst)
    * - R41
      - The hand-off SDC views source the sign-off command's own script by an
        absolute path, so a chip-level timer without that installation cannot

@@ -118,69 +118,83 @@ only on ``signoff``'s windows and on the cut-out square above.
 Release run
 -----------
 
-With the views and ``runs/signoff.csv`` committed, a clean worktree of
-17b6d74 with an empty build folder ran::
+A first release run, ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release``
+from an empty build in a clean worktree of 17b6d74, was stopped before its
+end. The flow and 29 checks of its sign-off run had ended, all passed, but
+the faults and record checks and five of the own checks were still running.
+
+The release run was then made again in a clean worktree of c656022, which
+differs from 17b6d74 in the README and the run records alone, with an empty
+build folder::
 
    make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
 
-It rebuilt the whole flow, and its reports up to the ECO stage equal those
-above (global route balanced -21.7 ps setup and -9.3 ps hold, overflow 0;
-ECO stage +2.4 ps setup, +6.1 ps hold). The detailed route stage took 68
-minutes and the ECO stage 99 minutes, on 12 threads. ``signoff run -j 12
---release signoff/ocb.toml`` then printed:
+It rebuilt the whole flow in 5 h 15 min on 12 threads (placement done after
+17 min, clock tree 16 min, global route 89 min, detailed route 71 min, ECO
+stage 94 min, fill, GDS and views 28 min), and every stage's report equals
+the first whole-flow run's above: global route balanced -21.7 ps setup and
+-9.3 ps hold with no overflow, detailed route -14.2 ps and -1.6 ps with 0
+markers, ECO stage +2.4 ps setup and +6.1 ps hold with 0 markers after 1,433
+added cells. ``signoff run -j 12 --release signoff/ocb.toml`` then printed:
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 96 s
-   PASS  size         2 of 2 items passed, 124 s
-   PASS  placement    4 of 4 items passed, 156 s
-   PASS  structure    7 of 7 items passed, 156 s
-   PASS  grid         7 of 7 items passed, 178 s
-   PASS  bench        17 of 17 items passed, 212 s
-   PASS  coverage     3 of 3 items passed, 276 s
-   PASS  equiv        6 of 6 items passed, 376 s
-   PASS  crossings    6 of 6 items passed, 397 s
-   PASS  macros       15 of 15 items passed, 944 s
-   PASS  gatesim      24 of 24 items passed, 1132 s
-   PASS  lvs          7 of 7 items passed, 1137 s
-   PASS  electrical   13 of 13 items passed, 1195 s
-   PASS  parasitics   3 of 3 items passed, 1204 s
-   PASS  slack        36 of 36 items passed, 1210 s
-   PASS  corners      11 of 11 items passed, 1210 s
-   PASS  power        5 of 5 items passed, 1240 s
-   PASS  rtl          7 of 7 items passed, 1764 s
-   PASS  ir           2 of 2 items passed, 1940 s
-   PASS  drc          3 of 3 items passed, 2090 s
-   PASS  mutants      2 of 2 items passed, 2131 s
-   PASS  routing      5 of 5 items passed, 2783 s
-   PASS  clocks       22 of 22 items passed, 4616 s
-   PASS  exceptions   3 of 3 items passed, 4616 s
-   PASS  constrained  19 of 19 items passed, 4616 s
-   PASS  sdc          22 of 22 items passed, 4620 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 95 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 122 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  bench        17 of 17 items passed, 167 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  crossings    6 of 6 items passed, 273 s
+   PASS  lvs          7 of 7 items passed, 716 s
+   PASS  macros       15 of 15 items passed, 855 s
+   PASS  power        5 of 5 items passed, 1016 s
+   PASS  gatesim      24 of 24 items passed, 1037 s
+   PASS  electrical   13 of 13 items passed, 1153 s
+   PASS  parasitics   3 of 3 items passed, 1161 s
+   PASS  slack        36 of 36 items passed, 1167 s
+   PASS  corners      11 of 11 items passed, 1168 s
+   PASS  ir           2 of 2 items passed, 1364 s
+   PASS  rtl          7 of 7 items passed, 1484 s
+   PASS  mutants      2 of 2 items passed, 1543 s
+   PASS  drc          3 of 3 items passed, 1586 s
+   PASS  routing      5 of 5 items passed, 2027 s
 
-The faults and record checks had not ended when this record was written,
-so the run has no verdict here. Its mutant check left the seven survivors
-of release 1.5 (1, 25, 30, 91, 104, 105 and 110).
+The clocks, exceptions, constrained, sdc, faults and record checks had not
+ended when this record was written. The mutant check left the seven
+survivors of release 1.5 (1, 25, 30, 91, 104, 105 and 110).
 
-The own checks, run with ``make own-checks NUM_CORES=3`` on the same build
-beside it, had passed the scan shift (1,761 shift cycles through all 16
-chains), the four-state reset simulation and the trunk report. Gated share,
-SLVT share, spare cells, timing models and trunk spacing had not ended.
+The own checks were run on the same build twice: by ``make own-checks
+NUM_CORES=2`` beside the sign-off run, and by ``make signoff`` after it.
+Beside the sign-off run, every own check but the timing models had passed
+when this was written. The trunk spacing script was also run by hand on the
+same DEF. The own checks of ``make signoff`` had not started.
 
 .. code-block:: text
 
+   PASS scan_shift: all 16 chains shift their pattern through the listed number of flops
+   PASS four_state: every control output is 0 or 1 in every cycle after reset
    core_clk slow func  latest sink 342.4 ps (release, limit 350), skew across regions 61.2 ps (limit 80), worst leaf slew 58.1 ps: PASS
    io_clk   slow func  latest sink 306.5 ps (ungated, limit 350), skew across regions 52.0 ps (limit 80), worst leaf slew 51.5 ps: PASS
    fab_clk  slow func  latest sink 304.7 ps (ungated, limit 350), skew across regions 24.8 ps (limit 80), worst leaf slew 22.9 ps: PASS
    core_clk fast func  latest sink 230.7 ps (release, limit 350), skew across regions 47.0 ps (limit 80), worst leaf slew 51.6 ps: PASS
    io_clk   fast func  latest sink 202.6 ps (ungated, limit 350), skew across regions 32.5 ps (limit 80), worst leaf slew 42.5 ps: PASS
    fab_clk  fast func  latest sink 204.0 ps (ungated, limit 350), skew across regions 16.0 ps (limit 80), worst leaf slew 16.4 ps: PASS
+   0 of 4 trunk reports failed
+   PASS 13867 of 14404 core_clk flops gated, 96.3%, limit 90%
+   PASS SLVT share 20.5%, limit 28%
+   72 clusters, 1368 spares, 0 in use, 150173 other placed cells
+   29 rule nets, 49 net and layer pairs, 0 places closer than the rule
+   PASS trunk rule spacing
 
 The regional gates sit 2.1 to 4.8 µm from the core_clk pin. The shift
-mode's clock report gives the same figures as func.
+mode's clock reports give the same figures as func. The SLVT count takes
+151,617 cells, with fill, decap and tap cells left out, where sign-off's
+size check counts 151,541. The spare report's largest distance is 29.2 µm,
+for ``aoi22`` and ``xor2`` at (238.8, 56.0) µm, against 30 µm.

@@ -15,81 +15,32 @@ The routed wires are in `runs/route.png` and the clock trees by region in
 `runs/clock.png`, all three drawn from the block of release 1.6
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Release 1.6 is not signed off yet.** It is the RTL of release 1.5 routed again
-with the trunk rule at the minimum width on every layer, since the double
-width that release 1.5 gave the trunk on M6 and M7 breaks the kit's rules
-M6.W.3 and M7.W.3 (runs/release-1.6.rst). Its layout was built by `make
-place` and `make final views NUM_CORES=12` from an empty build at b7deaca.
-`signoff run -j 12 --record --only layout,timing,size` on that build passed
-every check that it ran (15 passed). With the views and `runs/signoff.csv`
-committed, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from an
-empty build at 17b6d74 rebuilt the whole flow to the same figures, and every
-check of its sign-off run that had ended when this was written passed (29
-checks). Its faults and record checks and the own checks of gated share,
-SLVT share, spare cells, timing models and trunk spacing had not ended, so
-release 1.6 has no SIGNOFF PASS yet. One listed miss of
-the project's own floorplan check stands in `signoff/pending`, the starting
-utilization of 57.8% in the frozen outline (below).
+**Release 1.6 is not signed off yet.** Its release run, `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--release` from an empty build in a clean
+checkout of c656022, rebuilt the whole flow to the figures below, and every
+check of its sign-off run that had ended when this was written passed (24
+checks). Its faults, record, clocks, exceptions, constrained and sdc checks
+and the timing model check had not ended (runs/release-1.6.rst). One listed
+miss of the project's own floorplan check stands in `signoff/pending`, the
+starting utilization of 57.8% in the frozen outline.
 
-Sign-off's drc check runs the kit's deck on a sample of 10 µm windows of
-this die. The kit's width rules of M4 to M7 (W.1, W.2, W.3 and W.5), taken from the
-flow's deck at run time, were run by hand on the whole GDS of the release
-build and found no marker, and the whole deck on the 20 µm square around
-(81.040, 75.184) µm found none of M6.W.3 or M7.W.3 (runs/release-1.6.rst).
-The kit's other rules were not run on the whole die.
-
-Releases 1.5 and 1.6 keep the io_clk rate with the buffer full for packets of one
-beat up to one in three, and while the buffer fills at one in eight
-(Design review, G1): the outbound FIFO has 16 entries, since an entry is
-seen free at the core end up to 9.0 ns after it is written. The arbiter
-marks a queue that it passes over while the queue waits for its head
-(G2). The RTL freeze is commit 6e6682c, placed and routed through the whole
-flow in the outline, pin plan, macro places, grid and trunk of the earlier
-releases, with a partial blockage over the west zone above the fabric band
-(runs/release-1.5.rst). The ten core scan chains now hold 1,441 flip-flops
-each (G3).
-
-Release 1.5, signed off by `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` at 448b2cf, is recorded in runs/release-1.5.rst,
-and its text views stay in `views/release-1.5/`. Its GDS and those of
-releases 1.2 to 1.4 and of the ECO that builds at 0ad7f26 were routed with
-the trunk at double width on M6 and M7, so they break M6.W.3 and M7.W.3 and
-must not be used.
-
-Release 1.4, signed off by `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` at c2f0e42, is recorded in runs/release-1.4.rst.
-Release 1.3, signed off by `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` at aed2f22, is recorded in runs/release-1.3.rst,
-and its text views stay in `views/release-1.3/`. It changed the rules for
-dropped sets and for packets and writes that wait while 128 or more commits
-pass, and mended five faults of its first RTL (Design review, Review of
-release 1.2 and Findings on release 1.3). It was first tried as an ECO on
-the database of release 1.2 (runs/functional_eco.rst,
-runs/release-1.3-eco.rst). That ECO's stages (`flow/epochs*.mk`,
-`flow/epochs_*.tcl`, `scripts/eco_cones.py`, `eco/`,
-`signoff/ocb_epochs.toml`) stay in the tree outside the build and CI. They
-run at commit 0ad7f26, where `rtl/` is release 1.2 and `make signoff` builds
-and signs off that ECO.
-
-Release 1.2, signed off by `signoff run signoff/ocb.toml --release` at
-f32c47e (SIGNOFF PASS, 30 passed), is recorded in runs/release-1.2.rst and
-runs/clean_rebuild_1.2.rst, and its text views stay in `views/release-1.2/`.
-Release 1.1 is in runs/release-1.1.rst and runs/clean_rebuild.rst.
-
-RTL freeze of releases 1.5 and 1.6: commit 6e6682c, in the outline fixed at the
-first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
+The RTL freeze of release 1.6 is commit 6e6682c, in the outline fixed at
+the first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
 147.96 µm (43,792 µm²). An RTL change after freeze needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The outbound FIFO has 16 entries, so
+the io_clk rate holds with the buffer full for packets of one beat up to one
+in three, and while the buffer fills at one in eight (Design review, G1).
+The arbiter marks a queue that it passes over while the queue waits for its
+head (G2), and the ten core scan chains hold 1,441 flip-flops each (G3).
+The trunk is routed at the minimum width with double spacing on M4 to M7
+(Specification, Trunk routing rule).
 
 ## Targets
 
-Figures are from the block of release 1.6: the run `signoff run -j 12
---record --only layout,timing,size signoff/ocb.toml` on the whole-flow
-build of b7deaca, and the release run `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` with the own checks on the build of the same
-commit (runs/release-1.6.rst). The rows of gated share, SLVT share, trunk
-spacing, spare cells and timing models still give release 1.5's figures,
-because those checks had not ended on release 1.6.
+Figures are from the block of release 1.6 as its release run built it
+(runs/release-1.6.rst). The rows of setup, hold, clock slew and IR drop
+come from the sign-off record of the same flow on an identical build
+(`runs/signoff.csv`), since the release run's flow reports equal it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -97,13 +48,13 @@ because those checks had not ended on release 1.6.
 | Released beats per io_clk cycle (workload) | 100% | 100% | sign-off bench, `+test=workload` |
 | Released beats per io_clk cycle, buffer full, one packet in eight of one beat | 100% | 100% | sign-off bench, `+test=full_buffer` |
 | Commit to first released beat | 7 core cycles | 6 | sign-off bench, `+test=workload` |
-| Setup slack, routed, both modes | 0 | func: +2.4 ps at SS, +162.2 ps at TT, +216.7 ps at FF; shift: +223.2 ps at SS; TNS 0 | signoff slack |
+| Setup slack, routed, both modes | 0 | func: +2.4 ps at SS (`committed_epoch[5]` to the replay log's intake register), +162.2 ps at TT, +216.7 ps at FF; shift: +223.2 ps at SS; TNS 0 | signoff slack |
 | Hold slack, routed, both modes | 0 | +6.1 ps at FF (a hold bank's staging register to its macro's write data), +13.7 ps at TT, +16.0 ps at SS, the same in each mode; TNS 0 | signoff slack |
 | Insertion delay, each clock, at SS | 350 ps | core_clk 342.4 ps, io_clk 306.5 ps, fab_clk 304.7 ps | `make check-clock-report` |
 | Skew per clock across regions, SS / FF | 80 ps | core_clk 61.2 / 47.0 ps, io_clk 52.0 / 32.5 ps, fab_clk 24.8 / 16.0 ps | `make check-clock-report` |
 | Regional gates near the root | about 20 µm | 2.1 to 4.8 µm | `make check-clock-report` |
 | core_clk flops behind a regional gate | 90% | 96.3% (13,867 of 14,404) | `make check-gated-share` |
-| SLVT share of cells | 28% | 20.4% (31,045 of 152,231) | `make check-slvt-share` |
+| SLVT share of cells | 28% | 20.5% (31,025 of 151,617) | `make check-slvt-share` |
 | Clock slew at TT | 60 ps | 53.4 ps worst clock pin | signoff clocks |
 | Static IR drop per rail | 3% | VDD 1.90%, VSS 2.21% at 148.5 mW (estimate: SRAM power from the specification's figures) | signoff ir |
 | Starting utilization in the frozen outline | 52% | 57.8%, open (`signoff/pending`) | `make check-floorplan` |
@@ -112,31 +63,36 @@ because those checks had not ended on release 1.6.
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 1.05 ps of 430.1 ps at SS and 0.99 ps of 260.2 ps at FF (`scan_out[14]`) | `make check-model` |
-| Mutants and coverage | the specification's | pass | signoff mutants, coverage |
+| Timing models against the block's STA | 1% or 0.5 ps | not ended on release 1.6 | `make check-model` |
+| Mutants and coverage | the specification's | pass; seven survivors, five of them proved equivalent (`make mutant-proofs`), 91 and 110 open | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
+Sign-off's drc check runs the kit's deck on a sample of 10 µm windows of
+this die. The kit's width rules of M4 to M7 (W.1, W.2, W.3 and W.5), taken
+from the flow's deck at run time, were also run by hand on the whole GDS of
+release 1.6 and found no marker. The kit's other rules were not run on the
+whole die.
+
 The hand-off text views of release 1.6 (LEF, Liberty at SS and FF, SDC of
 both modes at each corner) are committed in `views/` by `make
 views-release`, and sign-off compares them with those just built
 (`[[rebuilt]]`). Each interface's port budgets count from a register of its
-own unit (Integration notes). The views of releases 1.2 to 1.5 stay in
-`views/release-1.2/` to `views/release-1.5/`. In the
-mutant check of the release run seven mutants survive. `make
-mutant-proofs` proves five of them equivalent at their unit's ports
-(runs/mutant_proofs.rst): the reset value of `ocb_hold_bank`'s staging
-flag, its local reset copy, the missing reset of `ocb_checkpoint`'s
-watermark flags, the chained refill pick and the queue manager's active
-flag. Mutants 91 and 110 are open (below). The bench also runs at
+own unit (Integration notes). In the
+mutant check of the release run seven mutants survive (1, 25, 30, 91,
+104, 105 and 110). `make mutant-proofs` proves five of them equivalent at
+their unit's ports (runs/mutant_proofs.rst): the reset value of
+`ocb_hold_bank`'s staging flag, its local reset copy, the missing reset of
+`ocb_checkpoint`'s watermark flags, the chained refill pick and the queue
+manager's active flag. Mutants 91 and 110 are open (below). The bench also runs at
 `NUM_QUEUES` 24 (`make check-bench-queues`) and over seeds 1 to 10 at 8 and
 24 (`make check-rate-seeds`), both in CI.
 
-What stays open on release 1.6:
+## Open items
 
 - Mutants 91 (`u_ingress.candidate_absent` stuck at 1) and 110
-  (`u_queue_mgr.heads_cached` inverted) of the sign-off run, and a copy
-  without the two-beat read priority, survive every test since the outbound
-  FIFO has 16 entries: the rates hold without those rules (runs/release-1.5.rst).
+  (`u_queue_mgr.heads_cached` inverted), and a copy without the two-beat
+  read priority, survive every test since the outbound FIFO has 16 entries:
+  the rates hold without those rules (runs/release-1.5.rst).
 - The ten core scan chains hold 1,441 flip-flops each, against the plan's
   about 1,000, because the scan ports fix their number (Design review, G3).
   A full load takes 14.4 µs at 100 MHz.
@@ -146,35 +102,48 @@ What stays open on release 1.6:
 - `+test=epochs` still sends one packet 128 epochs from the committed epoch,
   which the Interface excludes. It is kept because it covers the mutant of
   R42.
-- The crossing checks of `signoff/ocb_epochs.toml` and
-  `signoff/ocb_trial.toml` were not run on their layouts, which build at
-  commit 0ad7f26 (rows in `signoff/pending`).
-- The starting utilization of 57.8% in the outline frozen at the first
+- The starting utilization is 57.8% in the outline frozen at the first
   freeze, against 52% within a point (`signoff/pending`). For 52% this
-  netlist needs 48,642 µm² of core against the frozen 43,792. The outline
-  was kept, as the change asked, and the block meets timing and routes in
-  it.
+  netlist needs 48,642 µm² of core against the frozen 43,792. The block
+  meets timing and routes in that outline.
 - Hold at FF has 6.1 ps of margin on the worst path, from a hold bank's
   staging register to its macro, after the 10 ps hold uncertainty, and
   setup at SS has 2.4 ps, from the committed epoch to the replay log's
   intake register.
-- The release run of 1.6 had not ended its faults and record checks and
-  five of the own checks when this was written (above).
-- The GDS of releases 1.2 to 1.5 and of the ECO at 0ad7f26 break M6.W.3
-  and M7.W.3 on the trunk (above). Only release 1.6's layout is for use.
-
-What stays open on release 1.2:
-
-- Hold at FF has little margin. The worst hold slack, +0.009 ps, is the
-  path from `scan_in[0]` to a scan input against the port's minimum delay
-  of zero, and the worst between registers is +7.6 ps. Hold at the top
-  rests on the integrator's port drivers (Integration notes).
+- Hold at the top rests on the integrator's port drivers, since the input
+  ports' minimum delay is zero (Integration notes).
 - The trunk's coupling is not analysed, since the flow has no crosstalk
   analysis. `make check-trunk-spacing` shows that the rule's spacing holds.
-- The metal-only stage has been tried with one spare inverter, on the
-  seventh block and on the release block, each with its trial sign-off. A
-  spare flip-flop, whose clock pin must move onto a leaf, and a net that
-  needs a wider route window are untried.
+- The kit's rules other than the M4 to M7 width rules have been run only on
+  sign-off's windows of the die, not on the whole die.
+- The metal-only ECO stage (`make metal-eco`) has not been run on release
+  1.6. It was tried with one spare inverter on the block of release 1.2
+  (runs/metal_eco_trial.rst). A spare flip-flop, whose clock pin must move
+  onto a leaf, and a net that needs a wider route window are untried.
+- The crossing checks of `signoff/ocb_epochs.toml` and
+  `signoff/ocb_trial.toml` were not run on their layouts, which build at
+  commit 0ad7f26 (rows in `signoff/pending`).
+
+## Earlier releases
+
+| Release | Signed off by `make signoff` or `signoff run --release` at | Record | Text views |
+|---|---|---|---|
+| 1.5 | 448b2cf | runs/release-1.5.rst | `views/release-1.5/` |
+| 1.4 | c2f0e42 | runs/release-1.4.rst | `views/release-1.4/` |
+| 1.3 | aed2f22 | runs/release-1.3.rst | `views/release-1.3/` |
+| 1.2 | f32c47e | runs/release-1.2.rst, runs/clean_rebuild_1.2.rst | `views/release-1.2/` |
+| 1.1 | | runs/release-1.1.rst, runs/clean_rebuild.rst | |
+
+The GDS of releases 1.2 to 1.5 and of the ECO that builds at 0ad7f26 have
+the trunk at double width on M6 and M7, which breaks the kit's rules M6.W.3
+and M7.W.3, so only release 1.6's layout is for use. Release 1.3 was first
+tried as an ECO on the database of release 1.2 (runs/functional_eco.rst,
+runs/release-1.3-eco.rst). That ECO's stages (`flow/epochs*.mk`,
+`flow/epochs_*.tcl`, `scripts/eco_cones.py`, `eco/epochs*`,
+`eco/design.json`, `signoff/ocb_epochs.toml`) and the metal-only trial's
+change and configuration (`eco/trial_invert.tcl`, `signoff/ocb_trial.toml`)
+stay in the tree outside the build and CI. They run at commit 0ad7f26, where
+`rtl/` is release 1.2 and `make signoff` builds and signs off that ECO.
 
 ## Use
 
