@@ -319,6 +319,14 @@ typical-only views are estimates.
      - 0
      - 0
      - 151,541 cells, 19,350 µm² of cells; core_clk 281.2 to 342.4 ps at SS
+   * - Release 1.6, release run from an empty build at c656022
+     - final database, views, ``make signoff`` with ``--release``: SIGNOFF PASS, 31 passed, record 25 of 25; own checks 0 of 8 failed (runs/release-1.6.rst)
+     - +2.4 at SS (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 151,541 cells, 19,350 µm² of cells; core_clk 281.2 to 342.4 ps at SS
 
 The records beside this table give cause and fix: First synthesis and the
 queue count, Global placement run time, Placement timing at global

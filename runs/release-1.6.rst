@@ -165,16 +165,28 @@ added cells. ``signoff run -j 12 --release signoff/ocb.toml`` then printed:
    PASS  mutants      2 of 2 items passed, 1543 s
    PASS  drc          3 of 3 items passed, 1586 s
    PASS  routing      5 of 5 items passed, 2027 s
+   PASS  exceptions   3 of 3 items passed, 3773 s
+   PASS  clocks       22 of 22 items passed, 3773 s
+   PASS  constrained  19 of 19 items passed, 3773 s
+   PASS  sdc          22 of 22 items passed, 3776 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 3098 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ocb: 31 passed; not applicable: frozen, antenna, levels
 
-The clocks, exceptions, constrained, sdc, faults and record checks had not
-ended when this record was written. The mutant check left the seven
-survivors of release 1.5 (1, 25, 30, 91, 104, 105 and 110).
+Its report gives the same figures as the sign-off record of the first
+whole-flow run in ``runs/signoff.csv``: setup +2.36 ps and hold +6.07 ps
+over both modes and corners, 19,349.6 µm² of cells and 148.5 mW. The mutant check left the seven
+survivors of release 1.5 (1, 25, 30, 91, 104, 105 and 110), five of which
+``make mutant-proofs`` proves equivalent (runs/mutant_proofs.rst).
 
 The own checks were run on the same build twice: by ``make own-checks
 NUM_CORES=2`` beside the sign-off run, and by ``make signoff`` after it.
-Beside the sign-off run, every own check but the timing models had passed
-when this was written. The trunk spacing script was also run by hand on the
-same DEF. The own checks of ``make signoff`` had not started.
+The run beside the sign-off run ended in ``0 of 8 failed``. The own
+checks of ``make signoff`` had not ended when this record was written.
+The trunk spacing script was also run by hand on the same DEF, with the
+same result.
 
 .. code-block:: text
 
@@ -190,8 +202,20 @@ same DEF. The own checks of ``make signoff`` had not started.
    PASS 13867 of 14404 core_clk flops gated, 96.3%, limit 90%
    PASS SLVT share 20.5%, limit 28%
    72 clusters, 1368 spares, 0 in use, 150173 other placed cells
+   == slow
+   compared 7198 arcs of 2425 ports at 5 fF
+   largest differences:
+     output fab_out[356] fab_clk rise         model    383.04  block    384.07    1.02 ps
+   PASS
+   == fast
+   compared 7198 arcs of 2425 ports at 5 fF
+   largest differences:
+     output fab_out[356] fab_clk rise         model    238.26  block    239.21    0.95 ps
+   PASS
+   0 of 2 corners failed
    29 rule nets, 49 net and layer pairs, 0 places closer than the rule
    PASS trunk rule spacing
+   0 of 8 failed
 
 The regional gates sit 2.1 to 4.8 µm from the core_clk pin. The shift
 mode's clock reports give the same figures as func. The SLVT count takes

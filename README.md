@@ -15,14 +15,13 @@ The routed wires are in `runs/route.png` and the clock trees by region in
 `runs/clock.png`, all three drawn from the block of release 1.6
 (`scripts/layout_picture.py` and `scripts/block_picture.py`).
 
-**Release 1.6 is not signed off yet.** Its release run, `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--release` from an empty build in a clean
-checkout of c656022, rebuilt the whole flow to the figures below, and every
-check of its sign-off run that had ended when this was written passed (24
-checks). Its faults, record, clocks, exceptions, constrained and sdc checks
-and the timing model check had not ended (runs/release-1.6.rst). One listed
-miss of the project's own floorplan check stands in `signoff/pending`, the
-starting utilization of 57.8% in the frozen outline.
+**Release 1.6 is signed off.** Its release run, `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` from an empty build in a clean checkout of
+c656022, rebuilt the whole flow and ended in SIGNOFF PASS (31 passed,
+record 25 of 25), and the own checks, run by `make own-checks` on the
+same build beside the sign-off run, in 0 of 8 failed (runs/release-1.6.rst).
+One listed miss of the project's own floorplan check stands in
+`signoff/pending`, the starting utilization of 57.8% in the frozen outline.
 
 The RTL freeze of release 1.6 is commit 6e6682c, in the outline fixed at
 the first freeze (fedc75f): die 298.134 by 150.120 µm, core 295.974 by
@@ -37,10 +36,8 @@ The trunk is routed at the minimum width with double spacing on M4 to M7
 
 ## Targets
 
-Figures are from the block of release 1.6 as its release run built it
-(runs/release-1.6.rst). The rows of setup, hold, clock slew and IR drop
-come from the sign-off record of the same flow on an identical build
-(`runs/signoff.csv`), since the release run's flow reports equal it.
+Figures are from the block of release 1.6, built and judged by its release
+run (runs/release-1.6.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -63,7 +60,7 @@ come from the sign-off record of the same flow on an identical build
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
-| Timing models against the block's STA | 1% or 0.5 ps | not ended on release 1.6 | `make check-model` |
+| Timing models against the block's STA | 1% or 0.5 ps | pass: 7,198 arcs at SS and at FF, largest difference 1.02 ps of 384.1 ps at SS and 0.95 ps of 239.2 ps at FF (`fab_out[356]`) | `make check-model` |
 | Mutants and coverage | the specification's | pass; seven survivors, five of them proved equivalent (`make mutant-proofs`), 91 and 110 open | signoff mutants, coverage |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
