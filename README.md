@@ -74,9 +74,8 @@ The hand-off text views of release 1.6 (LEF, Liberty at SS and FF, SDC of
 both modes at each corner) are committed in `views/` by `make
 views-release`, and sign-off compares them with those just built
 (`[[rebuilt]]`). Each interface's port budgets count from a register of its
-own unit (Integration notes). In the
-mutant check of the release run seven mutants survive (1, 25, 30, 91,
-104, 105 and 110). `make mutant-proofs` proves five of them equivalent at
+own unit (Integration notes). In the mutant check of the release run
+seven mutants survive (1, 25, 30, 91, 104, 105 and 110). `make mutant-proofs` proves five of them equivalent at
 their unit's ports (runs/mutant_proofs.rst): the reset value of
 `ocb_hold_bank`'s staging flag, its local reset copy, the missing reset of
 `ocb_checkpoint`'s watermark flags, the chained refill pick and the queue
@@ -129,7 +128,7 @@ manager's active flag. Mutants 91 and 110 are open (below). The bench also runs 
 | 1.4 | c2f0e42 | runs/release-1.4.rst | `views/release-1.4/` |
 | 1.3 | aed2f22 | runs/release-1.3.rst | `views/release-1.3/` |
 | 1.2 | f32c47e | runs/release-1.2.rst, runs/clean_rebuild_1.2.rst | `views/release-1.2/` |
-| 1.1 | | runs/release-1.1.rst, runs/clean_rebuild.rst | |
+| 1.1 | 0a737bc | runs/release-1.1.rst, runs/clean_rebuild.rst | |
 
 The GDS of releases 1.2 to 1.5 and of the ECO that builds at 0ad7f26 have
 the trunk at double width on M6 and M7, which breaks the kit's rules M6.W.3
