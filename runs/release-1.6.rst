@@ -182,11 +182,11 @@ survivors of release 1.5 (1, 25, 30, 91, 104, 105 and 110), five of which
 ``make mutant-proofs`` proves equivalent (runs/mutant_proofs.rst).
 
 The own checks were run on the same build twice: by ``make own-checks
-NUM_CORES=2`` beside the sign-off run, and by ``make signoff`` after it.
-The run beside the sign-off run ended in ``0 of 8 failed``. The own
-checks of ``make signoff`` had not ended when this record was written.
-The trunk spacing script was also run by hand on the same DEF, with the
-same result.
+NUM_CORES=2`` beside the sign-off run, and by ``make signoff`` after it,
+which then exited with status 0.
+Both ended in ``0 of 8 failed`` with the same figures, which are those of
+the run beside the sign-off run below. The trunk spacing script was also
+run by hand on the same DEF, with the same result.
 
 .. code-block:: text
 

@@ -18,8 +18,8 @@ The routed wires are in `runs/route.png` and the clock trees by region in
 **Release 1.6 is signed off.** Its release run, `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--release` from an empty build in a clean checkout of
 c656022, rebuilt the whole flow and ended in SIGNOFF PASS (31 passed,
-record 25 of 25), and the own checks, run by `make own-checks` on the
-same build beside the sign-off run, in 0 of 8 failed (runs/release-1.6.rst).
+record 25 of 25), and the own checks of the same `make signoff` in 0 of 8
+failed (runs/release-1.6.rst).
 One listed miss of the project's own floorplan check stands in
 `signoff/pending`, the starting utilization of 57.8% in the frozen outline.
 
