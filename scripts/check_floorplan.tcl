@@ -278,7 +278,21 @@ proc clock_port {iterm} {
   return ""
 }
 # the net behind a pin, past buffers
+# Kept per net, since every scan flop asks for its scan_en net, which has
+# thousands of pins before the placement's repair buffers it.
+set source_cache [dict create]
 proc source_of {net} {
+  global source_cache
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set key [$net getName]
+  if {![dict exists $source_cache $key]} {
+    dict set source_cache $key [trace_source $net]
+  }
+  return [dict get $source_cache $key]
+}
+proc trace_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
