@@ -394,7 +394,8 @@ it. Bench runs are named by their ``+test=`` argument.
      - The trunk of each clock, from its pin to the first buffers of its
        trees, is routed at double spacing on M4 to M7 at the minimum
        width, and marked as clock nets (Specification, Trunk routing
-       rule).
+       rule). In release 1.6 the ingress and hold branches miss the rule,
+       which is open.
      - trunk report and sign-off ``clocks`` of the seventh routed run
        (runs/seventh_route.rst); ``make check-trunk-spacing`` on release 1.6
        (runs/release-1.6.rst)
@@ -578,7 +579,7 @@ that fails on that RTL at ``NUM_QUEUES`` 8 and 24. The runs at 24 are made by
        staged writes while no block is offered and the queue manager holds
        a spare grant with every head cached, and the writes take the cycle
        after it (Specification, Access budgets).
-     - ``+test=full_buffer`` (dv_ beats over 3,000 cycles after the first
+     - ``+test=full_buffer`` (``dv_`` beats over 3,000 cycles after the first
        4,300, at least 99% of the stated rate), and ``make
        check-rate-seeds`` with seeds 1 to 10 at 8 and 24 queues: one packet
        in two of one beat gives 0.748 to 0.758 at 8 queues and 0.755 to

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chipset contains four ``ocb`` blocks, one for each root-port group. Each
-block is a hard macro of 300.51 by 151.20 µm with three asynchronous clocks,
+block is a hard macro of 298.134 by 150.12 µm with three asynchronous clocks,
 two resets, five transaction ports, the memory-fabric pass-through and 16 scan
 chains. The ports and messages are given in the Interface document, and the
 design in the Specification. The block routes its signals on M1 to M7, has
@@ -23,17 +23,17 @@ Clocks
    * - ``core_clk``
      - 1.0 GHz
      - Chipset PLL
-     - North edge, x 150.25 µm, M5
+     - North edge, x 149.05 µm, M5
      - ``ob_``, ``ck_``, ``rp_``, chains 0 to 9
    * - ``io_clk``
      - 800 MHz
      - Root complex, asynchronous
-     - South edge, x 150.25 µm, M5
+     - South edge, x 149.05 µm, M5
      - ``dv_``, ``ib_``, chains 10 to 13
    * - ``fab_clk``
      - 1.2 GHz
      - Memory fabric, asynchronous
-     - West edge, y 75.71 µm, M4
+     - West edge, y 75.18 µm, M4
      - ``fab_in``, ``fab_out``, chains 14 and 15
 
 The three clocks are unrelated, and the block synchronizes the crossings
@@ -42,11 +42,13 @@ asynchronous groups at the block boundary. In scan shift all three clocks run
 at 100 MHz.
 
 The specification's limit on the insertion delay is 350 ps at every sink. The
-chip's clock tree balances against the insertion delays below, which the
-Liberty views also carry on each clock pin (``min_clock_tree_path`` and
-``max_clock_tree_path``). They are measured from the clock pin to the
-registers' clock pins with extracted parasitics of the sixth routed run,
-with the constraints' 5% late derate.
+chip's clock tree balances against the insertion delays below. They are
+measured on the block of release 1.6 from the clock pin to the registers'
+clock pins, with extracted parasitics and the constraints' 5% late derate, by
+the trunk report (``make check-clock-report``). The Liberty views carry their
+own minimum and maximum on each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``) without the derates, so these lie below the figures
+here (core_clk 244.3 to 309.7 ps at SS for a rising edge).
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -57,20 +59,20 @@ with the constraints' 5% late derate.
      - Minimum at FF
      - Maximum at FF
    * - ``core_clk``
-     - 277.3
-     - 342.8
-     - 187.9
-     - 235.7
+     - 281.2
+     - 342.4
+     - 183.7
+     - 230.7
    * - ``io_clk``
-     - 212.5
-     - 256.1
-     - 141.3
-     - 170.2
+     - 254.5
+     - 306.5
+     - 170.1
+     - 202.6
    * - ``fab_clk``
-     - 300.8
-     - 324.5
-     - 193.6
-     - 224.2
+     - 279.9
+     - 304.7
+     - 188.1
+     - 204.0
 
 Resets
 ------
@@ -104,13 +106,13 @@ Epochs on the links
 
 The link partners and the checkpoint controller must keep the bounds that
 8-bit serial epochs put on every packet and write (Interface, Epochs and
-Requests). Release 1.3 changed these rules from release 1.2:
+Requests):
 
 * Every packet on ``ob_`` and every write on ``ib_`` reaches the block before
   the committed epoch passes its epoch by 128. On ``ib_`` this holds for the
   core end of the inbound FIFO, so a partner that keeps the FIFO full while
   ``rp_`` is stalled for 128 commits or more is outside the rules.
-* A link's dropped set no longer ends at a packet of the re-execution. Each
+* A link's dropped set does not end at a packet of the re-execution. Each
   epoch of a rollback's range leaves the set at the first commit that puts the
   committed epoch 129 or more past it, on an idle link too.
 * A packet or write that waits inside the block keeps the outcome that it was
@@ -179,10 +181,12 @@ are those of ``constraints/ocb_func.sdc``.
 other outputs are register outputs. The ports are timed with a
 ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load in both modes.
 
-Hold at the input ports has almost no margin beyond the 10 ps hold
-uncertainty. In release 1.2 at FF the worst input hold slack is +0.009 ps
-(``scan_in[0]``), +3.5 ps on io_clk (``ib_data[6]``) and +8.1 ps on the
-``ob_`` inputs, each against a minimum delay of zero counted as above. The
+Hold at the input ports has little margin beyond the 10 ps hold
+uncertainty. In release 1.6 at FF the worst input hold slack is +11.0 ps
+on core_clk (``scan_in[0]``, and ``ob_addr[11]`` among the ``ob_`` inputs),
+then +16.0 ps on io_clk (``ib_data[31]``) and +32.1 ps on fab_clk
+(``fab_in[288]``), the same in both modes, each against a minimum delay of
+zero counted as above. The
 data of each input at the top must therefore change no earlier than that
 clock arrival, or the top must add its own hold delay ahead of the pin.
 
@@ -243,7 +247,7 @@ Pins
 North and south pins alternate between M5 and M7, west and east pins between
 M4 and M6. Each pin is a rectangle of the layer's width reaching 0.4 µm into
 the block from its edge. The table below is printed by
-``scripts/pin_table.tcl`` from the LEF abstract of the first routed run, and
+``scripts/pin_table.tcl`` from the LEF abstract of release 1.6, and
 gives for each port the span of its pin centres along the edge, as x on the
 north and south edges and as y on the west and east edges. The floorplan
 places the pins, and no later stage moves them. Within a bus, bit 0 lies at
@@ -265,343 +269,343 @@ gives each pin's exact position.
      - input
      - 41
      - M5, M7
-     - 27.80
-     - 40.86
+     - 26.60
+     - 39.66
    * - North
      - ``ob_credit``
      - output
      - 1
      - M7
-     - 41.17
-     - 41.17
+     - 39.95
+     - 39.95
    * - North
      - ``ob_data``
      - input
      - 256
      - M5, M7
-     - 41.48
-     - 124.56
+     - 40.28
+     - 123.34
    * - North
      - ``ob_epoch``
      - input
      - 8
      - M5, M7
-     - 124.86
-     - 127.18
+     - 123.71
+     - 125.97
    * - North
      - ``ob_kind``
      - input
      - 2
      - M5, M7
-     - 127.50
-     - 127.82
+     - 126.30
+     - 126.61
    * - North
      - ``ob_last``
      - input
      - 1
      - M5
-     - 128.12
-     - 128.12
+     - 126.97
+     - 126.97
    * - North
      - ``ob_queue``
      - input
      - 5
      - M5, M7
-     - 128.46
-     - 129.74
+     - 127.25
+     - 128.59
    * - North
      - ``ob_valid``
      - input
      - 1
      - M5
-     - 130.09
-     - 130.09
+     - 128.89
+     - 128.89
    * - North
      - ``ck_req_data``
      - input
      - 32
      - M5, M7
-     - 130.38
-     - 137.10
+     - 129.18
+     - 135.89
    * - North
      - ``ck_req_ready``
      - output
      - 1
      - M5
-     - 137.29
-     - 137.29
+     - 136.09
+     - 136.09
    * - North
      - ``ck_req_valid``
      - input
      - 1
      - M7
-     - 137.49
-     - 137.49
+     - 136.34
+     - 136.34
    * - North
      - ``ck_rsp_data``
      - output
      - 32
      - M5, M7
-     - 137.72
-     - 144.46
+     - 136.52
+     - 143.25
    * - North
      - ``ck_rsp_ready``
      - input
      - 1
      - M5
-     - 144.68
-     - 144.68
+     - 143.48
+     - 143.48
    * - North
      - ``ck_rsp_valid``
      - output
      - 1
      - M7
-     - 144.91
-     - 144.91
+     - 143.70
+     - 143.70
    * - North
      - ``core_rst_n``
      - input
      - 1
      - M5
-     - 145.12
-     - 145.12
+     - 143.92
+     - 143.92
    * - North
      - ``scan_en``
      - input
      - 1
      - M7
-     - 145.30
-     - 145.30
+     - 144.14
+     - 144.14
    * - North
      - ``scan_in``
      - input
      - 10
      - M5
-     - 145.55
-     - 149.44
+     - 144.35
+     - 148.24
    * - North
      - ``scan_out``
      - output
      - 10
      - M7
-     - 145.74
-     - 149.65
+     - 144.53
+     - 148.43
    * - North
      - ``core_clk``
      - input
      - 1
      - M5
-     - 150.25
-     - 150.25
+     - 149.05
+     - 149.05
    * - North
      - ``rp_addr``
      - output
      - 41
      - M5, M7
-     - 152.46
-     - 167.20
+     - 151.26
+     - 165.95
    * - North
      - ``rp_data``
      - output
      - 256
      - M5, M7
-     - 167.57
-     - 261.66
+     - 166.29
+     - 259.88
    * - North
      - ``rp_last``
      - output
      - 1
      - M7
-     - 262.03
-     - 262.03
+     - 260.24
+     - 260.24
    * - North
      - ``rp_ready``
      - input
      - 1
      - M5
-     - 262.38
-     - 262.38
+     - 260.60
+     - 260.60
    * - North
      - ``rp_valid``
      - output
      - 1
      - M7
-     - 262.74
-     - 262.74
+     - 260.94
+     - 260.94
    * - South
      - ``dv_addr``
      - output
      - 41
      - M5, M7
-     - 27.80
-     - 41.24
+     - 26.60
+     - 40.04
    * - South
      - ``dv_data``
      - output
      - 256
      - M5, M7
-     - 41.55
-     - 127.07
+     - 40.40
+     - 125.87
    * - South
      - ``dv_doorbell``
      - output
      - 1
      - M7
-     - 127.38
-     - 127.38
+     - 126.22
+     - 126.22
    * - South
      - ``dv_last``
      - output
      - 1
      - M5
-     - 127.74
-     - 127.74
+     - 126.54
+     - 126.54
    * - South
      - ``dv_queue``
      - output
      - 5
      - M5, M7
-     - 128.08
-     - 129.42
+     - 126.86
+     - 128.21
    * - South
      - ``dv_ready``
      - input
      - 1
      - M5
-     - 129.76
-     - 129.76
+     - 128.56
+     - 128.56
    * - South
      - ``dv_valid``
      - output
      - 1
      - M7
-     - 130.06
-     - 130.06
+     - 128.91
+     - 128.91
    * - South
      - ``io_rst_n``
      - input
      - 1
      - M5
-     - 140.80
-     - 140.80
+     - 139.60
+     - 139.60
    * - South
      - ``scan_in``
      - input
      - 4
      - M7
-     - 141.84
-     - 148.18
+     - 140.62
+     - 146.96
    * - South
      - ``scan_out``
      - output
      - 4
      - M5
-     - 142.91
-     - 149.24
+     - 141.71
+     - 148.04
    * - South
      - ``io_clk``
      - input
      - 1
      - M5
-     - 150.25
-     - 150.25
+     - 149.05
+     - 149.05
    * - South
      - ``ib_addr``
      - input
      - 41
      - M5, M7
-     - 152.41
-     - 166.81
+     - 151.26
+     - 165.56
    * - South
      - ``ib_data``
      - input
      - 256
      - M5, M7
-     - 167.18
-     - 258.83
+     - 165.90
+     - 257.05
    * - South
      - ``ib_epoch``
      - input
      - 8
      - M5, M7
-     - 259.15
-     - 261.66
+     - 257.42
+     - 259.88
    * - South
      - ``ib_last``
      - input
      - 1
      - M7
-     - 262.03
-     - 262.03
+     - 260.24
+     - 260.24
    * - South
      - ``ib_ready``
      - output
      - 1
      - M5
-     - 262.38
-     - 262.38
+     - 260.60
+     - 260.60
    * - South
      - ``ib_valid``
      - input
      - 1
      - M7
-     - 262.74
-     - 262.74
+     - 261.01
+     - 261.01
    * - West
      - ``scan_in``
      - input
      - 1
      - M4
-     - 42.44
-     - 42.44
+     - 41.92
+     - 41.92
    * - West
      - ``scan_out``
      - output
      - 1
      - M6
-     - 42.58
-     - 42.58
+     - 42.06
+     - 42.06
    * - West
      - ``fab_in``
      - input
      - 544
      - M4, M6
-     - 42.68
-     - 108.73
+     - 42.16
+     - 108.20
    * - West
      - ``fab_clk``
      - input
      - 1
      - M4
-     - 75.71
-     - 75.71
+     - 75.18
+     - 75.18
    * - East
      - ``scan_in``
      - input
      - 1
      - M4
-     - 42.44
-     - 42.44
+     - 41.92
+     - 41.92
    * - East
      - ``scan_out``
      - output
      - 1
      - M6
-     - 42.58
-     - 42.58
+     - 42.06
+     - 42.06
    * - East
      - ``fab_out``
      - output
      - 544
      - M4, M6
-     - 42.68
-     - 108.75
+     - 42.16
+     - 108.24
 
 Fabric band
 ~~~~~~~~~~~
 
-The 544-bit fabric bus crosses the block on M6 in a band from y 42.39 µm to
-108.81 µm (66.42 µm, 246 rows), centred on the block's height. Over the
+The 544-bit fabric bus crosses the block on M6 in a band from y 41.85 µm to
+108.27 µm (66.42 µm, 246 rows), centred on the block's height. Over the
 macros only M6 runs east to west. Its pitch of 0.064 µm gives 1,037 tracks in
 the band and 778 after the router's adjustment of 0.25, of which the bus takes
 544. ``fab_in`` enters on the west edge and ``fab_out`` leaves on the east edge
@@ -620,7 +624,7 @@ The block has 16 scan chains of 19,633 flip-flops in all. A chain holds the
 flip-flops of one clock alone, so it needs no lockup latch, and the
 chains are numbered by domain: core_clk first, then io_clk, then fab_clk.
 Within a domain the flip-flops are stitched by location after placement, and
-the lengths below are those of the chain file of release 1.5.
+the lengths below are those of the chain file of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +683,7 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, one domain. The block's supply pins are
 vertical M9 straps that run over the full height of the core, from y 1.07 µm
-to 150.13 µm, and the chip grid joins them from above. The straps come in
+to 149.05 µm, and the chip grid joins them from above. The straps come in
 pairs, VSS to the west of VDD.
 
 .. list-table::
@@ -701,12 +705,13 @@ pairs, VSS to the west of VDD.
      - x 12.28 µm
    * - Straps
      - 14 VDD, 14 VSS
-   * - Static drop inside the block, release 1.2
-     - VDD 1.72%, VSS 1.99% of 0.7 V, at 138.1 mW (estimate)
+   * - Static drop inside the block, release 1.6
+     - VDD 1.90%, VSS 2.21% of 0.7 V, at 148.5 mW (estimate)
 
-The power taken for the block's drop is 43 mW for the macros (estimates) and
-an allowance of 40 mW for the logic, 83 mW in all, until the workload run gives
-the logic's power at TT. The Specification gives the breakdown in section IR
+Sign-off takes the block's drop at its power in the workload run at TT,
+148.5 mW in release 1.6: 43 mW of the specification's SRAM figures
+(estimates), 21.5 mW of the SRAMs' Liberty power and 84.0 mW of logic. The
+Specification gives the breakdown in section IR
 budget. The drop inside the block and the drop of the chip grid to its M9
 straps add up, so the chip's budget is shared between the two.
 
@@ -763,20 +768,19 @@ between clocks and on the resets, and every port budget as a number against
 its clock. The budget's reference is the clock pin of the register whose
 arrival is nearest the mean of its clock at that corner, named by
 ``-reference_pin``, so a view is read together with ``ocb.v`` or the layout
-and needs no other file. The register nearest the mean at one corner can be
-far from it at the other (on fab_clk, the register chosen at SS arrives 9.5 ps
-off the mean at FF), so each corner has its own view.
+and needs no other file. The register nearest the mean at one corner is not
+the nearest at the other, so each corner has its own view.
 
-Since release 1.3, each interface's budgets in the views count from a
-register of the unit behind that interface instead, chosen from the netlist alone, so that
-a rebuild of the same RTL or an ECO that keeps the register keeps the
-reference. The register is the first by name of the unit's registers that the
-interface's anchor input reaches through logic. A scan chain counts from the
-register whose scan input its ``scan_in`` port drives, for both of its ports.
-Only registers that a clock reaches in the view's mode count. In the shift
-mode OpenSTA passes no edge through a regional gate whose test enable is
-held, so an interface whose unit lies wholly behind a gate (``rp_`` and some
-chains) keeps the register nearest the mean there.
+Each interface's budgets in the views count from a register of the unit behind
+that interface instead, chosen from the netlist alone, so that a rebuild of
+the same RTL or an ECO that keeps the register keeps the reference. The
+register is the first by name of the unit's registers that the interface's
+anchor input reaches through logic. A scan chain counts from the register
+whose scan input its ``scan_in`` port drives, for both of its ports. Only
+registers that a clock reaches in the view's mode count. In the shift mode
+OpenSTA passes no edge through a regional gate whose test enable is held, so
+an interface whose unit lies wholly behind a gate (``rp_`` and some chains)
+keeps the register nearest the mean there.
 
 .. list-table::
    :header-rows: 1
@@ -815,17 +819,20 @@ specification's budgets by a few picoseconds (tens on a scan output). Read on
 the block of release 1.2, the rewritten views of func at SS and FF and of
 shift at FF gave every port the same setup and hold slack as the constraints,
 within 0.0002 ps. That comparison was made before registers without a clock
-were left out, and it has not been repeated on the blocks of releases 1.3 and 1.4.
+were left out, and it has not been repeated on a later release.
 ``flow/sdc_view.tcl``
 writes them, and lists the registers chosen and the moves beside each view.
 
-Read with ``ocb.v``, the Liberty files of its corner and the SPEF, each view
-gives the same worst setup and hold slack, per clock and on the port paths, as
-the constraints in ``constraints/`` on the final database. In the shift mode
-OpenSTA leaves 14,111 endpoints unconstrained with either file, the scan
-inputs of the registers behind the four regional gates and the paths that
+Read on the block of an earlier release with ``ocb.v``, the Liberty files of
+its corner and the SPEF, each view gave the same worst setup and hold slack, per
+clock and on the port paths, as the constraints in ``constraints/`` on the
+final database. In the shift mode OpenSTA leaves the scan inputs of the
+registers behind the four regional gates unconstrained, with the paths that
 these registers start, because an ICG cell whose SE pin is held at 1 passes no
-clock edge in OpenSTA. The sign-off command times those registers by its own
+clock edge in OpenSTA. That was 14,111 endpoints with either file on that
+release, and 16,599 with the SS shift view of release 1.6 (``check_setup
+-unconstrained_endpoints``). The sign-off command times those registers by its
+own
 means, and a chip tool must do the same to time the shift mode from these
 views.
 
@@ -848,13 +855,14 @@ parasitics are the same. A model holds:
   minimum and maximum insertion delay.
 
 The capacitance of an output pin is that of the block's own net to the pin
-(up to 30 fF on the scan outputs of the fabric chains), and a clock-to-output
+(up to 3.7 fF, on the scan output of chain 14, in release 1.6), and a
+clock-to-output
 table is indexed by the total load of that net, the pin's capacitance
 included. OpenSTA adds the pin's capacitance to the load outside, and a chip
 tool must do the same. The table follows the output driver alone, and leaves
 out the resistance of the block's wire between the driver and the pin. Every
-port buffer therefore stands beside its pin (at most 7.0 µm away in the
-fifth routed run), so that this wire is short.
+port buffer therefore stands beside its pin (at most 4.0 µm away in
+release 1.6), so that this wire is short.
 
 The arcs are those of the func mode. ``scan_en`` and the unused ``ck_`` bits
 have no arc, and the reset pins have a setup arc and no hold arc. The inputs
@@ -872,9 +880,9 @@ together. The chip's analysis must allow that margin at the block's inputs.
 extracted analysis at the same corner, from the same constraints without
 derates, drivers and port delays, and fails on a difference above 1% or
 0.5 ps, whichever is larger. The clock-to-output arcs are compared at the
-5 fF load of the constraints. On the fifth routed block all 7,198 arcs of
-each model passed, with the largest difference 0.87 ps at SS and 0.83 ps at
-FF.
+5 fF load of the constraints. On the block of release 1.6 all 7,198 arcs
+of each model passed, with the largest difference 1.02 ps at SS and 0.95 ps
+at FF, both on ``fab_out[356]``.
 
 SRAM timing
 ~~~~~~~~~~~

@@ -480,17 +480,17 @@ Clocks and resets
      - Period
      - Source and pin
      - Uncertainty (setup, hold)
-     - Sinks (estimate)
+     - Sinks, release 1.6
    * - core_clk
      - 1.000 ns
      - Chipset PLL, north edge centre
      - 30 ps, 10 ps
-     - about 14,540 flip-flops and 8 macros
+     - 14,404 flip-flops and 8 macros
    * - io_clk
      - 1.250 ns, asynchronous
      - Root complex, south edge centre
      - 30 ps, 10 ps
-     - about 3,800 flip-flops
+     - 4,141 flip-flops
    * - fab_clk
      - 0.8333 ns, asynchronous
      - Memory fabric, west edge at the centre of the band
@@ -709,8 +709,9 @@ together.
    * - Total
      - about 490
 
-Out of about 14,540 core flip-flops, about 3% are ungated and 97% stand behind
-a regional gate, against the requirement of at least 90%.
+In release 1.6, 537 of the 14,404 core flip-flops are ungated, and 13,867
+(96.3%) stand behind a regional gate, against the requirement of at least
+90%. The table above is the estimate from which the plan started.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -824,18 +825,19 @@ others, for the macros' 50 ps hold time. The ECO stage also takes a balance
 buffer away from every leaf with a sink later than 340 ps at SS, and adds
 none that would take a leaf past it, because a group of late leaves in one
 region, or one far sink of a leaf near the median, otherwise stays over the
-limit (352.5 ps in the fifth routed run before its ECO).
+limit (365.0 ps at the detailed route of release 1.6, before its ECO stage).
 
-A clock pin whose slew at SS is over 60 ps and which lies more than 20 µm
+A clock pin whose slew at SS is over 70 ps and which lies more than 20 µm
 from its leaf buffer is moved in the ECO stage behind a buffer placed beside
-it. Such a slew comes from the wire and not from the driver, so a larger
-leaf buffer does not reduce it. The tree builder left two groups of this
-kind on the routed block: the three flops of the core reset's synchronizer
-into io_clk, 43 to 45 µm from their leaf, and five replay log flops 22 to
-24 µm from theirs. The extra buffer delays these sinks by about one buffer
-against the rest of their leaf.
+it, and 15 ps are counted for that buffer against the insertion ceiling. Such
+a slew comes from the wire and not from the driver, so a larger leaf buffer
+does not reduce it. A leaf buffer whose pins lie over 60 ps but within these
+bounds is upsized instead. In release 1.6 the ECO stage moved 35 sinks in
+seven groups, 20 to 48 µm from their leaves, behind buffers of their own. The
+extra buffer delays these sinks by about one buffer against the rest of their
+leaf.
 
-.. list-table:: Insertion and skew as built, release 1.2, extracted (ps)
+.. list-table:: Insertion and skew as built, release 1.6, extracted (ps)
    :header-rows: 1
 
    * - Clock and region
@@ -846,75 +848,75 @@ against the rest of their leaf.
      - FF max
      - FF skew
    * - core_clk ingress
-     - 303.8
-     - 334.9
-     - 31.1
-     - 195.2
-     - 221.7
-     - 26.6
-   * - core_clk hold
-     - 277.8
-     - 334.1
-     - 56.2
-     - 190.6
-     - 232.3
-     - 41.8
-   * - core_clk release
-     - 294.8
-     - 325.5
-     - 30.7
-     - 187.1
-     - 215.7
-     - 28.6
-   * - core_clk log
-     - 295.5
-     - 334.3
+     - 297.5
+     - 336.3
      - 38.8
-     - 190.8
-     - 220.1
-     - 29.2
+     - 195.4
+     - 222.6
+     - 27.2
+   * - core_clk hold
+     - 297.8
+     - 336.0
+     - 38.3
+     - 197.2
+     - 229.5
+     - 32.3
+   * - core_clk release
+     - 281.2
+     - 342.4
+     - 61.2
+     - 183.7
+     - 230.7
+     - 47.0
+   * - core_clk log
+     - 290.1
+     - 336.0
+     - 45.9
+     - 190.4
+     - 226.1
+     - 35.7
    * - core_clk ungated
-     - 309.3
-     - 332.9
-     - 23.5
-     - 199.1
-     - 218.3
-     - 19.1
+     - 309.0
+     - 330.9
+     - 21.9
+     - 198.8
+     - 219.2
+     - 20.3
    * - core_clk, all regions
-     - 277.8
-     - 334.9
-     - 57.1
-     - 187.1
-     - 232.3
-     - 45.2
+     - 281.2
+     - 342.4
+     - 61.2
+     - 183.7
+     - 230.7
+     - 47.0
    * - io_clk
-     - 213.2
-     - 258.4
-     - 45.2
-     - 141.1
-     - 172.1
-     - 31.0
+     - 254.5
+     - 306.5
+     - 52.0
+     - 170.1
+     - 202.6
+     - 32.5
    * - fab_clk
-     - 295.8
-     - 304.1
-     - 8.3
-     - 190.7
-     - 203.5
-     - 12.8
+     - 279.9
+     - 304.7
+     - 24.8
+     - 188.1
+     - 204.0
+     - 16.0
 
 The figures are late rise arrivals with the constraints' derates, from the
 trunk report (``make check-clock-report``) on the final database, and are
 the same in the shift mode. The gates stand 2.1 to 4.8 µm from the core_clk
-pin, with their clock at 17.2 to 17.5 ps at SS in release 1.2.
+pin. In release 1.6 their clock arrives at SS at 12.2 ps (release and log)
+and at 40.2 ps (ingress and hold, each behind one balance buffer).
 
 The two crossing trunks run north to south in the centre column, where no
 macro stands and the bus's M6 wires are the only horizontal neighbours. The
-log trunk is built on M7 and the release trunk on M5 (68.4 µm on M7 and
-67.8 µm on M5 in the seventh run's global route, the same layers as in every
-routed run before it, and 66.8 µm of each routed in release 1.2). Global routing is given no M5 capacity in the column
-inside the band, but it still takes M5 for the release trunk, whose buffers
-lie 1.5 µm west of the centre line. Both layers are legal there, and both
-trunks carry the trunk rule below.
+flow's settings name M7 for both, and global routing is given no M5 capacity
+in the column inside the band. In release 1.6 both trunks run on M5
+(64.8 µm of the release trunk and 65.6 µm of the log trunk, routed), with
+under 4 µm of each on M6 and M7, where release 1.2 had the log trunk on M7.
+Both layers are legal there, and both trunks carry the trunk rule below.
 
 io_clk has no gates. Its tree is built from the pin at the south centre and
 balanced by its leaves like core_clk.
@@ -948,27 +950,32 @@ or M7 wire, so the next legal width there (160 nm) cannot take a via. The nets a
 The clock stage finds them by walking from each clock pin through the gates,
 the crossing and repeater buffers and the balance buffers, and stops at the
 tree builder's buffers, so the leaves and the levels between keep the default
-rule. There were 32 such nets in the seventh run
-(``reports/cts_trunk_nets.rpt``). The nets are marked as clock nets too. The
+rule. In release 1.6 the walk found 29 nets. It stopped at the balance buffers
+in front of the ingress and hold gates, which the clock stage placed inside
+the gates' hierarchy (``u_gate_ingress/balance_34139`` and
+``u_gate_hold/balance_44140``), where the pattern of trunk cells does not
+match them. Those two buffers' nets and the two gates' outputs
+(``ingress_clk``, 85.0 µm, and ``hold_clk``, 125.2 µm with 67.5 µm on M7)
+therefore carry the default rule. The nets are marked as clock nets too. The
 detailed router routes clock nets ahead of signal nets in each region and rips
-them up last, and it narrows a rule net to the default width near a pin.
-There is no shielding command, so no shield is drawn. The rule is made by
-one procedure (``flow/trunk_rule.tcl``) in the clock stage and again before
-the ECO stage's full reroute, so that both route the trunk under the rule
-that the settings give.
+them up last, and it narrows a rule net to the default width near a pin. There
+is no shielding command, so no shield is drawn. The rule is made by one
+procedure (``flow/trunk_rule.tcl``) in the clock stage and again before the
+ECO stage's full reroute, so that both route the trunk under the rule that the
+settings give.
 
 The sign-off routing check holds a rule net to the technology's spacing
 only. ``make check-trunk-spacing`` reads the final DEF, takes the rule and
 its nets from it, and fails where another shape on M4 to M7 lies closer to
 a rule net than the rule's spacing. Its self-test raises the M6 spacing of
-the rule in a copy of the DEF to 100 nm, above the 80 nm that the router
-kept, and must fail.
+the rule in a copy of the DEF to 100 nm, above the 96 nm that the router
+kept on M6 in release 1.6, and must fail.
 
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze. Until the first synthesis the figures
-below are estimates, and that synthesis replaces them.
+The outline is fixed at RTL freeze. The area table below is the estimate
+from which the plan started.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -1005,10 +1012,12 @@ the ungated registers), about 4,140 on io_clk, of which the inbound FIFO holds
 2,464, the device port 965 and the inbound port 310, and 1,088 on fab_clk.
 
 Utilization is counted as synthesized cell area plus macro area over core
-area, with flip-flops counted as their scan twins. At 52% starting utilization
-the core is 18,390 / 0.52 = 35,370 µm². A 2:1 outline with its long edges north
-and south is then 133.0 µm tall, rounded to 492 rows of 0.27 µm (132.84 µm), and
-266.17 µm wide (4,929 sites of 0.054 µm).
+area, with flip-flops counted as their scan twins. The outline fixed at the
+first RTL freeze has a core of 295.974 by 147.96 µm (43,792 µm², 548 rows of
+0.27 µm and 5,481 sites of 0.054 µm) in a die of 298.134 by 150.12 µm. The
+netlist of release 1.6 has 15,805 µm² of cells and 9,490 µm² of macros, so
+the block starts at 57.8%, and 52% would need a core of 311.688 by
+156.060 µm. That miss of the specification's 52% is listed as open.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1016,7 +1025,7 @@ Macro placement
 The RAM macros are 16.72 µm wide and have their pins on the west edge on M4 (read
 data lowest, then write data, then address and control). They block M1 to M4.
 All eight stand in one row of 84 µm height, vertically centred, which leaves a
-north strip and a south strip of 24.4 µm each.
+north strip and a south strip of about 32.0 µm each.
 
 .. list-table::
    :header-rows: 1
@@ -1092,12 +1101,12 @@ from the inbound side in the south and sends replay reads north towards
 
 The west half holds five macros, two channels, two gaps, the fabric zone, two
 halos and half the centre column: 5 + 1 + 5 × 16.72 + 2 × 15 + 2 × 2 + 1 + 4 =
-128.6 µm, against a half-width of 133.1 µm. The 4.5 µm left is the margin of
-the outline against a smaller synthesis. Below a half-width of 128.6 µm the
-hold channels narrow, not the utilization. A channel's registers and hold
-buffers take about 260 µm² (522 scan flip-flops and about five buffers on each
-of 266 macro inputs), which needs about 5.2 µm of width at 60% density. The east
-half holds a row of 67.2 µm and has about 55 µm to spare.
+128.6 µm, against a half-width of 148.0 µm in the frozen outline. Below a
+half-width of 128.6 µm the hold channels narrow, not the utilization. A
+channel's registers and hold buffers take about 260 µm² (522 scan flip-flops
+and about five buffers on each of 266 macro inputs), which needs about 5.2 µm
+of width at 60% density. The east half holds a row of 67.2 µm and has about
+70 µm to spare.
 
 The north strip holds ingress and configuration above the hold banks, the queue
 manager at centre-west, and the core_clk root, gates, checkpoint unit and
@@ -1115,8 +1124,8 @@ runs east to west over a macro. The M6 pitch in the technology LEF is 0.064 µm,
 11.72. The bus may take 70% of these. The rest is kept for the via stacks
 between the M8 straps and M5, the fab_clk trunk and the core_clk crossing.
 The band height is therefore 544 / (11.72 × 0.70) = 66.3 µm, rounded up to 246
-rows, 66.42 µm. It is centred on the block, from 33.2 µm to 99.6 µm, and lies
-within the macro row. The bus uses 544 of the band's 778 usable tracks (70%).
+rows, 66.42 µm. It is centred on the block, from y 41.85 µm to 108.27 µm,
+and lies within the macro row. The bus uses 544 of the band's 778 usable tracks (70%).
 A band of 45 µm with the stock M6 straps, which take a fifth of the tracks,
 would give only 422.
 
@@ -1137,14 +1146,14 @@ M4 and M6. The pitches are 0.048 µm on M4 and M5 and 0.064 µm on M6 and M7.
    * - North
      - 706: ``core_clk``, ``core_rst_n``, ``ob_`` 315, ``ck_`` 68, ``rp_``
        300, ``scan_en``, chains 0 to 9
-     - 266.2 µm
-     - M5 5,545, M7 4,158
-     - 6.4%, 8.5%
+     - 298.1 µm
+     - M5 6,211, M7 4,658
+     - 5.7%, 7.6%
    * - South
      - 624: ``io_clk``, ``io_rst_n``, ``dv_`` 306, ``ib_`` 308, chains 10 to 13
-     - 266.2 µm
-     - M5 5,545, M7 4,158
-     - 5.6%, 7.5%
+     - 298.1 µm
+     - M5 6,211, M7 4,658
+     - 5.0%, 6.7%
    * - West
      - 547: ``fab_clk``, ``fab_in`` 544, chain 14
      - band, 66.42 µm
@@ -1165,8 +1174,8 @@ pins of ``ck_``, the reset, ``scan_en`` and the core chains in the 19.5 µm west
 of the centre, which use about 15% of the M7 tracks there.
 
 Every signal port has a buffer in the free site nearest its pin. The buffers
-are placed before global placement and stay fixed through it, and on the
-fifth run's placement no port cell stood more than 7.0 µm from its pin.
+are placed before global placement and stay fixed through it, and in release
+1.6 none of the 2,392 stood more than 4.0 µm from its pin.
 The wire between pin and buffer is then short, so that the delay that the
 block's timing model gives for a port does not depend on the chip's load
 through that wire's resistance. With the buffers left to the placer, an
@@ -1220,8 +1229,8 @@ within 30 µm (Manhattan) of a free spare of each kind.
      - 1
 
 All are LVT. A cluster holds 19 spares and its tie cell, 9.23 µm of row
-(2.49 µm²), and the block 1,368 spares and 72 tie cells, about 1.1% of the
-placed cells and 180 µm² of cell area.
+(2.49 µm²), and the block 1,368 spares and 72 tie cells, under 1% of the
+151,617 placed cells of release 1.6 and about 180 µm² of cell area.
 
 Each spare is named ``spare_<cluster>_<kind>_<n>``, with the cluster as
 ``r<row>c<column>`` of the grid, and its tie cell ``spare_<cluster>_tielo``
@@ -1317,8 +1326,8 @@ the M6 pairs, so the current goes from M9 down to M7 without running along
 M8. Each M7 strap is 0.4 µm west of the centre of its M9 strap. A VDD strap
 centred under M9 covers an M5 pair, whose stacks then find no room on M7, and
 14 of the 55 M5 straps of each rail had no feed over the band for that
-reason. The M7 straps keep clear of the centre column (x 146.26 to
-154.26 µm), where the clock trunks cross the band. The nearest straps
+reason. The M7 straps keep clear of the centre column (x 145.07 to
+153.07 µm), where the clock trunks cross the band. The nearest straps
 end at x 141.75 µm and begin at x 159.61 µm.
 
 The M5 offset puts both straps of a pair on the rows where the channel east
@@ -1368,7 +1377,7 @@ Liberty power plus the figure below, which is how sign-off counts it.
      -
      - 129.6 mW, 185 mA at 0.7 V
 
-The SRAM figures are estimates. Over the core's 44,466 µm² the current is
+The SRAM figures are estimates. Over the core's 43,792 µm² the current is
 4.2 µA/µm² on average. The table below gives each level's drop at that load,
 for a strap fed at both ends of its span (r i L² / 8, with r in Ω/µm and i
 the current per µm of strap) and for a via array carrying the current of the
@@ -1413,7 +1422,7 @@ three times the average, and for the load's spread over the block.
 
 The first grid had M8 straps over the band alone, and no M7 to M8 or M8 to
 M9 via outside it. Its M6 keep-out over the band also kept the tool from
-placing the M5 to M8 stacks, so the routed database has none. The north and
+placing the M5 to M8 stacks, so its routed database had none. The north and
 south strips were fed along M7 from the band, about 3.6 mA a strap over
 40 µm (53 mV), and the band's cells along M5 from the band's edges over 33 µm
 (47 mV).
@@ -1459,16 +1468,11 @@ activity, none of which the placed database has.
      - 2.60% (18.2 mV)
      - 2.85% (20.0 mV)
      - sign-off of the sixth routed run, at 137.6 mW
-   * - This one
+   * - This one, release 1.6
      - routed
-     - 1.74% (12.2 mV)
-     - 2.00% (14.0 mV)
-     - sign-off of the seventh routed run, at 138.7 mW
-   * - This one, release 1.2
-     - routed
-     - 1.72% (12.0 mV)
-     - 1.99% (13.9 mV)
-     - sign-off of the release block, at 138.1 mW
+     - 1.90% (13.3 mV), average 0.42%
+     - 2.21% (15.4 mV), average 0.45%
+     - sign-off of release 1.6, at 148.5 mW
 
 Every figure is an estimate, since it rests on the SRAM figures and, on the
 placed database, on placement power. Before the strap offsets the worst
@@ -1608,7 +1612,9 @@ buffers in the channels provide.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-LVT is the main threshold voltage, and flip-flops and clock buffers are LVT.
+LVT is the main threshold voltage. The flip-flops are LVT but for a few on
+critical paths (18 in release 1.6), and every clock cell is SLVT (Clock
+trunk).
 SLVT is used where a path needs it, the queue pick and the write paths first,
 on at most 28% of the cells.
 
@@ -1625,16 +1631,16 @@ clocks:
 
    * - Chains
      - Clock
-     - Flip-flops (estimate)
+     - Flip-flops, release 1.6
      - Each
    * - 0 to 9
      - core_clk
-     - about 14,540
-     - about 1,440
+     - 14,404
+     - 1,441 (chain 9 1,435)
    * - 10 to 13
      - io_clk
-     - about 4,140
-     - about 1,040
+     - 4,141
+     - 1,036 (chain 13 1,033)
    * - 14
      - fab_clk, first stage
      - 544
@@ -1645,7 +1651,7 @@ clocks:
      - 544
 
 The plan allowed about 1,000 flip-flops a chain. The scan ports of the
-Interface document fix ten core chains, so the core chains hold about 1,440
+Interface document fix ten core chains, so the core chains hold 1,441
 each, and a full load of the chains takes 1,441 shift cycles, 14.4 µs at
 100 MHz. The floorplan check holds every chain to 1,450 flip-flops.
 

@@ -222,3 +222,39 @@ mode's clock reports give the same figures as func. The SLVT count takes
 151,617 cells, with fill, decap and tap cells left out, where sign-off's
 size check counts 151,541. The spare report's largest distance is 29.2 µm,
 for ``aoi22`` and ``xor2`` at (238.8, 56.0) µm, against 30 µm.
+
+Trunk rule nets
+---------------
+
+A reading of the specification against the layout of this release found
+that the trunk rule misses two branches. The clock stage's walk from each
+clock pin marks 29 nets:
+
+.. code-block:: text
+
+   core_clk core_clk 5 pins
+   core_clk balance_1_clk4137 2 pins
+   core_clk release_clk 3 pins
+   core_clk log_clk 3 pins
+
+The ingress and hold gates are absent. Their clock pins hang on balance
+buffers that the clock stage put inside the gates' hierarchy, and the
+walk's pattern of trunk cells takes top-level names only. The clock
+stage's database of the release run, read in OpenROAD, gives:
+
+.. code-block:: text
+
+   u_gate_ingress/u_cell CLK <- net u_gate_ingress/balance_3_clk4139 driven by 'u_gate_ingress/balance_34139' rule NULL
+   u_gate_hold/u_cell CLK <- net u_gate_hold/balance_4_clk4140 driven by 'u_gate_hold/balance_44140' rule NULL
+   u_gate_release/u_cell CLK <- net core_clk driven by '' rule _484f466748560000_p_odb__dbTechNonDefaultRule
+
+``ingress_clk`` (85.0 µm) and ``hold_clk`` (125.2 µm, 67.5 µm of it on M7)
+are therefore routed under the default rule, and the trunk spacing check,
+which takes its nets from the rule, does not look at them. The mend belongs
+in the pattern of trunk cells in the flow's settings and needs a new layout
+from the clock stage on, which this release does not have. It is listed as
+open.
+
+Both band crossings run on M5 (64.8 and 65.6 µm routed), where the flow's
+settings name M7 and release 1.2 had the log crossing on M7. M5 is legal
+there and both carry the rule.

@@ -32,7 +32,8 @@ in three, and while the buffer fills at one in eight (Design review, G1).
 The arbiter marks a queue that it passes over while the queue waits for its
 head (G2), and the ten core scan chains hold 1,441 flip-flops each (G3).
 The trunk is routed at the minimum width with double spacing on M4 to M7
-(Specification, Trunk routing rule).
+(Specification, Trunk routing rule), but for the ingress and hold branches
+(open items).
 
 ## Targets
 
@@ -56,7 +57,7 @@ run (runs/release-1.6.rst).
 | Static IR drop per rail | 3% | VDD 1.90%, VSS 2.21% at 148.5 mW (estimate: SRAM power from the specification's figures) | signoff ir |
 | Starting utilization in the frozen outline | 52% | 57.8%, open (`signoff/pending`) | `make check-floorplan` |
 | DRC, LVS | none | pass, 0 router markers (ASAP7 has no LVS deck: metal is traced to the cells' pins); the kit's M4 to M7 width rules on the whole die: 0 markers | signoff drc, lvs; the flow's deck by hand |
-| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 29 nets | `make check-trunk-spacing` |
+| Trunk rule spacing | the rule's, on M4 to M7 | 0 places closer, 29 nets; the ingress and hold branches carry no rule (open items) | `make check-trunk-spacing` |
 | Spare cells within reach | about 30 µm to each kind | 1,368 spares in 72 clusters, every placed cell within 29.2 µm of each kind | `make check-spares` |
 | Scan shift, all 16 chains, final netlist | every chain | passes | `make check-scan-shift` |
 | Control outputs known after reset (Icarus, final netlist) | every cycle | passes | `make check-four-state` |
@@ -110,6 +111,17 @@ manager's active flag. Mutants 91 and 110 are open (below). The bench also runs 
   ports' minimum delay is zero (Integration notes).
 - The trunk's coupling is not analysed, since the flow has no crosstalk
   analysis. `make check-trunk-spacing` shows that the rule's spacing holds.
+- The trunk rule misses the ingress and hold branches of release 1.6. The
+  clock stage placed the balance buffers in front of those two gates inside
+  the gates' hierarchy (`u_gate_ingress/balance_34139`,
+  `u_gate_hold/balance_44140`), and the stage's walk from the clock pin
+  matches trunk cells by a pattern that takes only top-level names, so it
+  stopped there. `ingress_clk` (85.0 µm) and `hold_clk` (125.2 µm, 67.5 µm
+  of it on M7) are routed under the default rule. The mend is in the
+  pattern and needs a new layout from the clock stage on.
+- Both band crossings of core_clk run on M5 (64.8 and 65.6 µm routed),
+  although the flow's settings name M7 for them (Design review, R25). M5 is
+  legal there, and both carry the trunk rule.
 - The kit's rules other than the M4 to M7 width rules have been run only on
   sign-off's windows of the die, not on the whole die.
 - The metal-only ECO stage (`make metal-eco`) has not been run on release
@@ -157,7 +169,7 @@ stay in the tree outside the build and CI. They run at commit 0ad7f26, where
 | `make drop-maps` | drop maps of the routed block from the sign-off command's static analysis, in `build/ocb/` |
 | `make check-trunk-spacing` | every shape near a trunk net on M4 to M7 against the trunk rule's spacing, from the final DEF; `make check-trunk-spacing-selftest` tightens the rule in a copy |
 | `make check-model` | the Liberty models against the block's own extracted analysis, port by port; `make check-model-selftest` damages a model |
-| `make check-bench-queues` | every bench run of `design.json`, built by Verilator as sign-off builds it, on a generated copy of the RTL, model and bench in `build/ocb/` with `NUM_QUEUES` set to `BENCH_QUEUES` (24 unless given, 8 for the default); `make check-bench-queues-selftest` runs it on a copy that drops bit 4 of `dv_queue` |
+| `make check-bench-queues` | every bench run of `design.json`, built by Verilator with sign-off's options but unoptimized, on a generated copy of the RTL, model and bench in `build/ocb/` with `NUM_QUEUES` set to `BENCH_QUEUES` (24 unless given, 8 for the default); `make check-bench-queues-selftest` runs it on a copy that drops bit 4 of `dv_queue` |
 | `make check-rate-seeds` | `+test=full_buffer`, `+test=io_rate` and `+test=inbound_rate` with `+seed=1` to `+seed=10` (`RATE_SEEDS`) at `NUM_QUEUES` 8 and 24, on the generated copies of `scripts/bench_queues`: the pause with the buffer full, the settled release rates at one packet in eight and in two of one beat within 1% of the Specification's figures, the round-robin order among backlogged queues, the io_clk rate at one packet in three with the buffer full and at one in eight in 16 windows while it fills, and `ib_` at the io_clk rate; `make check-rate-seeds-selftest` runs it on three damaged copies (an outbound FIFO of 8 entries, an inbound port whose ready waits for an empty port, an arbiter without the pass-over mask at 24 queues) and passes when each fails |
 | `make check-log-commit-edge` | a bench of the replay log alone at its ports (`tb/ocb_replay_log_tb.sv`, Verilator): an inbound write handed over from three cycles before to three after the edge that takes its epoch out of the dropped set, by a commit and by a rollback, is replayed before the edge and logged from it on; `make check-log-commit-edge-selftest` runs it on a copy whose intake reads the set as it stood before the commit, and passes when the bench fails |
 | `make model` | the Murphi models of the protocol: messages, queue-manager pipeline, and serial epochs on each link with a run of the replaced rule that must fail (outside CI, about seven minutes) |
