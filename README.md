@@ -157,7 +157,7 @@ stay in the tree outside the build and CI. They run at commit 0ad7f26, where
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the bench at `NUM_QUEUES` 24, the release and inbound rates over seeds and their self-test, the replay log at a commit's edge and its self-test, placement through global placement, the early sign-off of constraints and taps, and the floorplan check |
+| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the bench at `NUM_QUEUES` 24, the release and inbound rates over seeds and their self-test, the replay log at a commit's edge and its self-test, placement through global placement, the early sign-off of constraints and taps, and the floorplan check; 37 minutes on 15 cores (runs/ci_runtime.rst) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ocb/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trunk, global route with leaf balancing, detailed route, the last repair on the routed block (leaf balancing, slew, setup and hold, a full reroute), fill and GDS |
 | `make views` | hand-off views in `build/ocb/views/`: GDS, LEF abstract, netlist, SS and FF Liberty models and SPEF, SDC of both modes at SS and FF, written by the timer from the final database with each interface's budgets counted from a register of its own unit; `make views-release` copies the text views into `views/`; `make picture` draws `build/ocb/route.png` |
