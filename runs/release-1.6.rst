@@ -251,9 +251,21 @@ stage's database of the release run, read in OpenROAD, gives:
 ``ingress_clk`` (85.0 µm) and ``hold_clk`` (125.2 µm, 67.5 µm of it on M7)
 are therefore routed under the default rule, and the trunk spacing check,
 which takes its nets from the rule, does not look at them. The mend belongs
-in the pattern of trunk cells in the flow's settings and needs a new layout
-from the clock stage on, which this release does not have. It is listed as
-open.
+in the pattern of trunk cells in the flow's settings. The clock stage was
+run once by hand on this release's placed database, in a scratch checkout
+whose pattern takes ``(\w+/)?balance_\d+`` in place of ``balance_\d+``:
+
+.. code-block:: text
+
+   trunk rule on 33 nets
+   core_clk u_gate_hold/balance_4_clk4140 2 pins
+   core_clk u_gate_ingress/balance_3_clk4139 2 pins
+   core_clk hold_clk 2 pins
+   core_clk ingress_clk 2 pins
+
+The other 29 nets are those of the release. That run was not taken further.
+The mend needs a new layout from the clock stage on, which this release does
+not have, so it is not in the flow and is listed as open.
 
 Both band crossings run on M5 (64.8 and 65.6 µm routed), where the flow's
 settings name M7 and release 1.2 had the log crossing on M7. M5 is legal

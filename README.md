@@ -118,7 +118,9 @@ manager's active flag. Mutants 91 and 110 are open (below). The bench also runs 
   matches trunk cells by a pattern that takes only top-level names, so it
   stopped there. `ingress_clk` (85.0 µm) and `hold_clk` (125.2 µm, 67.5 µm
   of it on M7) are routed under the default rule. The mend is in the
-  pattern and needs a new layout from the clock stage on.
+  pattern: the clock stage run by hand on release 1.6's placed database
+  with `(\w+/)?balance_\d+` in place of `balance_\d+` marked 33 nets,
+  these four among them. It needs a new layout from the clock stage on.
 - Both band crossings of core_clk run on M5 (64.8 and 65.6 µm routed),
   although the flow's settings name M7 for them (Design review, R25). M5 is
   legal there, and both carry the trunk rule.
